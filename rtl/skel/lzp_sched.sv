@@ -1,0 +1,38 @@
+module lzp_sched
+  import lzp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        hist_ready,
+  output logic        start_ok,
+  output logic        greedy_parity,
+  input  logic        block_begin,
+  input  logic [11:0] accepted,
+  input  logic        in_pass,
+  input  logic        stalled,
+  input  logic        greedy_done,
+  input  logic [11:0] greedy_len,
+  input  logic        greedy_last,
+  output logic        cost_start,
+  output logic        final_start,
+  output logic        build_parity,
+  input  logic        huff_busy,
+  input  logic        cost_copied,
+  input  logic        cost_done,
+  input  logic        final_copied,
+  input  logic        final_done,
+  output logic        dp_start,
+  output logic        dp_parity,
+  output logic [11:0] dp_len,
+  input  logic        dp_pos0,
+  input  logic        dp_done,
+  output logic        tr_start,
+  output logic        tr_parity,
+  output logic [11:0] tr_len,
+  output logic        tr_last,
+  input  logic        tr_done,
+  output logic        idle,
+  output logic [31:0] blocks
+);
+endmodule
