@@ -1,0 +1,607 @@
+Specification
+=============
+
+Einbeck-LZP is the optimal parser of one compression engine. It takes a byte stream from the match
+search engine as positions, each with its literal byte and up to six candidate matches, and chooses
+for every block of 2,048 positions the sequence of literals and matches with the lowest cost in
+bits. It sends that sequence as tokens, followed by the block's final Huffman code lengths. The
+costs come from a first, greedy parse of the same block. The design is one flat level,
+``einbeck_lzp``, in ASAP7 with 20 SRAM macros, and runs at 800 MHz at the slow corner.
+
+The ports, word formats at the ports, registers and ordering rules are given in the Interface
+chapter, and the units and their protocols in the Microarchitecture chapter.
+
+Function
+--------
+
+A block is a run of 1 to 2,048 positions. A block ends after 2,048 positions, or earlier at a
+position whose stream-last bit is set. Position indices p run from 0 to n - 1 within a block of n
+positions. Every block is parsed on its own. Candidate distances may point into earlier blocks,
+which the parser never checks.
+
+Candidate shortening
+~~~~~~~~~~~~~~~~~~~~
+
+Each candidate is shortened once, as its position is accepted, and both passes see the result. A
+valid candidate of length L at index p with L > 2,048 - p gets length 2,048 - p. If that length is
+below 3, the valid bit is cleared and the other fields are kept. Candidates above ``NUM_CAND`` are
+ignored. With ECO 2 and the block's FAR3_DROP set, a valid candidate whose length after
+shortening is 3 and whose distance is over 4,096 is then dropped as well.
+
+Shortening uses the full block size, because the input stage does not know that a block will end
+early. A candidate of a stream's last block may therefore still run past that block's last
+position. The interface forbids such candidates. If one occurs, the greedy pass may choose and count
+it, and the DP walk drops it, so the parse stays legal.
+
+Greedy pass
+~~~~~~~~~~~
+
+The greedy pass visits the positions in order, starting at position 0. At a visited position it
+takes the longest valid candidate, the lowest index among candidates of equal length. If no
+candidate is valid it takes the literal. A match of length L makes the pass skip positions p + 1 to
+p + L - 1, which are still written to the candidate bank but are not counted. The pass counts the
+literal symbol (the byte) or the match's length symbol in the cycle of the chosen position, and a
+match's distance symbol in the next cycle, which always belongs to a skipped position. The
+end-of-block symbol 256 is not counted, because the histogram clear sets its counter to 1.
+
+Cost tables
+~~~~~~~~~~~
+
+A cost build turns the greedy counts of a block into code lengths by the Huffman rule below, for
+the literal/length and the distance alphabets separately. Every symbol with count 0 gets 15. The
+cost tables hold these lengths, and the DP walk of the block uses them as follows.
+
+=================================  =============================================================
+Item                               Cost in bits
+=================================  =============================================================
+Literal of byte c                  length of symbol c
+Match of length L, distance D      length of the length symbol of L, plus its extra bits, plus the
+                                   length of the distance symbol of D, plus its extra bits
+=================================  =============================================================
+
+The symbols and extra bits are those of Deflate, as given by the functions ``length_symbol``,
+``length_extra``, ``distance_symbol`` and ``distance_extra`` of ``lzp_pkg``.
+
+DP walk
+~~~~~~~
+
+For a block of n positions, cost[n] is 0. For p from n - 1 down to 0, a candidate of position p is
+eligible when it is valid and p + L <= n. The walk computes:
+
+* the literal step, cost[p + 1] plus the cost of the literal at p,
+* for each eligible candidate i, the match step m(i), cost[p + L(i)] plus the match cost,
+* the best candidate, the eligible candidate with the least m(i), and on equal cost the lowest
+  index i,
+* cost[p], the lesser of the literal step and m(best). On equal cost the literal is taken.
+
+If no candidate is eligible, the literal is taken. The choice of position p is the literal or the
+best candidate. Costs are 16 bits wide. No block cost reaches 2^16, because the all-literal parse
+costs at most 15 x 2,048 = 30,720 bits and a match step adds at most 48 bits to a cost of that
+size, so no saturation is needed.
+
+Traceback
+~~~~~~~~~
+
+The traceback visits the positions in order from position 0, using the choices of the DP walk. At
+a visited position it sends a literal token or a match token, and a match of length L makes it skip
+positions p + 1 to p + L - 1. After the last position it sends the end-of-block token, which
+carries n and the stream-last flag. It counts the final symbols as the greedy pass does, the
+literal or length symbol with the token and the distance symbol in the next cycle. The end-of-block
+symbol again counts 1 through the histogram clear.
+
+Huffman code lengths
+~~~~~~~~~~~~~~~~~~~~
+
+Cost builds and final builds use the same rule. The used symbols of an alphabet are those with a
+count above 0.
+
+1. Rank the used symbols by count in ascending order, and among equal counts by symbol number in
+   ascending order. Rank 0 is the first.
+2. Build the tree by the two-queue method. The leaves form the first queue in rank order. Internal
+   nodes join the second queue in the order they are made. Each merge takes two items, one after
+   the other, each time the lighter of the two queue fronts. When the fronts have equal weight, the
+   leaf is taken. The new node's weight is the sum of its children.
+3. Count the leaves at each depth d of the finished tree as c(d).
+4. Give the longest codes to the lowest ranks. The first c(dmax) ranks get length dmax, the next
+   c(dmax - 1) ranks get dmax - 1, and so on.
+
+A tree with one used symbol gives that symbol length 1. Unused symbols get 15 in a cost build and
+0 in a final build, so a final build for a block with no match gives every distance symbol length
+0. No length exceeds 15. A block's literal/length counts add up to at most 2,049 and its distance
+counts to at most 682, while a Huffman tree of depth 16 needs a total weight of at least the
+Fibonacci number F(18) = 2,584. The builder asserts the limit.
+
+Final code lengths
+~~~~~~~~~~~~~~~~~~
+
+A final build runs the rule on the traceback's counts of the block and sends 316 lengths, the
+literal/length symbols 0 to 285 and then the distance symbols 0 to 29, in 20 beats. The beat
+format is given in the Interface chapter.
+
+Block pipeline
+--------------
+
+A block passes five stages. The candidate, choice, histogram and cost banks alternate by block
+parity b, the block number modulo 2 counted from the core reset, so two blocks are in flight at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Reads
+     - Writes
+     - Duration
+   * - Greedy pass
+     - ``lzp_greedy``
+     - input stream
+     - candidate bank b, greedy histogram half b
+     - n cycles at one position a cycle
+   * - Cost build
+     - ``lzp_huff``
+     - greedy histogram half b
+     - cost bank b
+     - exactly ``COST_BUILD_CYCLES``
+   * - DP walk
+     - ``lzp_dp``
+     - candidate bank b, cost bank b, windows
+     - choice bank b, windows
+     - n cycles plus the pipeline fill
+   * - Traceback
+     - ``lzp_trace``
+     - choice bank b
+     - tokens, final histogram half b
+     - n + 1 cycles with ``tok_ready`` high, plus holds
+   * - Final build
+     - ``lzp_huff``
+     - final histogram half b
+     - code-length beats
+     - exactly 460 cycles with ``clen_ready`` high
+
+Waits
+~~~~~
+
+Each stage of block k starts only when everything it needs has been released.
+
+=============  ========================================================================================
+Stage          Starts when
+=============  ========================================================================================
+Greedy pass    DP walk k - 2 has issued its read of position 0 (candidate bank b), cost build k - 2 has
+               copied greedy histogram half b, cost build k - 1 has finished its copy, the histograms
+               have been cleared after the core reset, 2,290 cycles have passed since the first
+               accepted position of block k - 1, and ENABLE of the core copy of CTRL is 1
+Cost build     greedy pass k has ended and the builder is idle. A cost build has priority over a
+               waiting final build
+DP walk        cost build k is done, traceback k - 2 is done (choice bank b) and DP walk k - 1 is done
+Traceback      DP walk k is done, traceback k - 1 is done and final build k - 2 has copied final
+               histogram half b. The traceback holds while a final build copies the other half
+Final build    traceback k is done and its end-of-block token has been transferred at the port, the
+               builder is idle, no cost build is waiting, and the admission rule holds
+=============  ========================================================================================
+
+Settings from CTRL are taken once per block, from the core copy of CTRL in the cycle in which the
+block's first position is accepted. ENABLE only gates the start of a pass. A pass that is open when
+ENABLE falls runs to its block's end, and blocks in flight complete.
+
+The greedy pass of block k + 1 waits for the copy of cost build k, so the counting pass and a copy
+never overlap on the greedy histogram. The cost bank b that cost build k writes was last read by DP
+walk k - 2, which had issued its last read before greedy pass k started.
+
+Pass spacing and the cost-build budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let S = 2,290 be the pass spacing, N = 2,048 the block size and C = ``COST_BUILD_CYCLES``. The
+candidate banks are single-port, so the greedy pass of block k + 2 waits until the DP walk of block
+k has read position 0. With full-rate input and full blocks, the first position of block k + 2
+is therefore accepted 2N + C + L cycles after that of block k at the earliest, where L is the sum
+of three latencies.
+
+=======  ===========================================================================  =========
+Symbol   Latency                                                                      Allotted
+=======  ===========================================================================  =========
+L_gc     from the cycle after block k's last accepted position to ``cost_start``      24
+L_cd     from ``cost_done`` to the cycle in which the DP walk reads position n - 1    8
+L_pg     from the cycle after the read of position 0 to the cycle in which block      12
+         k + 2's first position is accepted
+=======  ===========================================================================  =========
+
+The spacing makes every stage repeat every S cycles, provided that the bank is free in time, that
+is 2N + C + L <= 2S, or C + L <= 484. C is at most 440 and L at most 44. This is the tightest
+budget of the design. If passes were started as soon as their bank was free, they would pair up,
+and blocks would complete alternately about 2,048 and 2,500 cycles apart. In steady state
+``cand_ready`` is low for S - N = 242 cycles between blocks.
+
+Fixed-duration builds
+~~~~~~~~~~~~~~~~~~~~~
+
+A cost build takes exactly C cycles from ``cost_start`` to ``cost_done``, and a final build exactly
+460 cycles from ``final_start`` to ``final_done`` when ``clen_ready`` stays high, whatever the
+counts. In steady state the final build of block k follows the cost build of block k + 2, so block
+k completes at a fixed offset from the first position of block k + 2, and a block completes every
+2,290 cycles. With data-dependent build times, that offset would vary from block to block, and two
+completions could fall more than 2,300 cycles apart with the same average.
+
+Final-build admission
+~~~~~~~~~~~~~~~~~~~~~
+
+A block counts as in its greedy pass until its cost build starts. A cost build is waiting from the
+end of its greedy pass until it starts. A final build that meets its other waits starts in a cycle
+in which one of the following holds.
+
+* No greedy pass is open.
+* The open pass has accepted fewer than 1,588 positions (2,048 minus the 460 cycles of a final
+  build), so the final build ends before the pass does.
+* The input has stalled, that is the open pass has accepted no position for
+  ``INPUT_STALL_CYCLES`` = 32 consecutive cycles.
+
+The stall rule keeps a block's code lengths from waiting as long as a stalled input does. A final
+build admitted under it can delay the next cost build by up to 460 cycles, and the block period then
+grows with the stall.
+
+Timeline of one block
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the steady state for a full block k with full-rate input and both outputs ready.
+Cycles count from the acceptance of block k's first position. F_dp, L_dt, T_0, L_fs and L_co are
+further latencies of the RTL.
+
+==============================================  ================================================
+Event                                           Cycle
+==============================================  ================================================
+First position accepted                         0
+Last position accepted                          2,047
+Cost build starts                               2,048 + L_gc
+Cost build ends                                 2,048 + L_gc + C
+DP walk reads position 2,047                    2,048 + L_gc + C + L_cd
+DP walk reads position 0                        4,095 + L_gc + C + L_cd
+Block k + 2 may start                           4,096 + L_gc + C + L_cd + L_pg, at most 4,580
+DP walk done (F_dp after the read of            4,095 + L_gc + C + L_cd + F_dp
+position 0)
+Traceback starts (L_dt after the walk)          4,095 + L_gc + C + L_cd + F_dp + L_dt
+Token of position p transferred (T_0 after      4,095 + L_gc + C + L_cd + F_dp + L_dt + T_0 + p
+the traceback starts)
+End-of-block token transferred                  6,143 + L_gc + C + L_cd + F_dp + L_dt + T_0
+Cost build of block k + 2 ends                  6,628 + L_gc + C
+Final build starts (L_fs after that)            6,628 + L_gc + C + L_fs
+Last code-length beat transferred (L_co after   7,088 + L_gc + C + L_fs + L_co
+``final_done``)
+==============================================  ================================================
+
+When traceback k ends, greedy pass k + 2 has accepted about 1,563 + C positions plus the
+latencies, which is at least 1,588 for any C of 25 or more, or it has already ended. The final build
+of block k therefore always waits for the cost build of block k + 2. It is admitted when that cost
+build ends, because pass k + 3 has then accepted only about C + L_gc - 242 positions. The final
+build then copies final histogram half b while traceback k + 1 counts into the other half, which
+holds traceback k + 1 for at least 64 cycles.
+
+Receiver token bound
+~~~~~~~~~~~~~~~~~~~~
+
+The tokens of block k + 1 start before the code lengths of block k. In steady state the
+first token of block k + 1 is transferred S cycles after that of block k, and the last code-length
+beat of block k follows at the time given in the timeline. With at most one token a cycle, the
+number of tokens of block k + 1 transferred up to and including that beat is at most::
+
+    B_ss = (S - N) + 460 + 2 + L_fs + L_co - (L_cd + F_dp + L_dt + T_0) - H
+         = 704 + L_fs + L_co - (L_cd + F_dp + L_dt + T_0) - H
+
+where H, the token slots lost while the final build's copy holds traceback k + 1, is at least 62
+(the 64-cycle copy less the two words that the token output stage can still deliver). C and L_gc
+cancel. The Interface chapter states the bound as B = 900, which holds for any RTL with
+L_fs + L_co <= 196 even without counting H. A receiver may stop taking tokens after B, and the
+design then only slows down, because no final build waits for the next block's tokens.
+
+Stalls
+~~~~~~
+
+An input stall delays the greedy pass and everything behind it. A stall of ``tok_ready`` slows the
+traceback, and DP walk k + 2 then waits for the choice bank. A stall of ``clen_ready`` lengthens the
+final build, and the next cost build then waits for the builder. In each case the block period grows
+with the stall, and no data are lost.
+
+Memories
+--------
+
+=====================  ============================  =========  ===================================
+Memory                 Macro                         Count      Use
+=====================  ============================  =========  ===================================
+Candidate banks 0, 1   ``fakeram7_2048x39``          2 x 4      one word per position, by parity
+Choice banks 0, 1      ``fakeram7_2048x39``          2 x 1      one choice per position, by parity
+Windows                ``fakeregfile_128x64``        6          recent costs, one copy per candidate
+Greedy histogram       ``fakeregfile_128x64``        1          greedy counts, two halves
+Final histogram        ``fakeregfile_128x64``        1          traceback counts, two halves
+Builder work memories  ``fakeram_256x64``            2          histogram copy and node queue
+Cost banks 0, 1        flops                         2 x 1,264  code lengths for the DP walk
+=====================  ============================  =========  ===================================
+
+SRAM reads are synchronous. Data are valid in the cycle after the read is issued and hold until the
+next read. A read of a word that is written in the same cycle returns an unknown value, and the
+design never relies on one.
+
+Candidate banks
+~~~~~~~~~~~~~~~
+
+A bank word has ``CAND_BITS`` = 8 + 24 x ``NUM_CAND`` bits (152 for six candidates) and is spread
+over ceil(``CAND_BITS`` / 39) macros (4 for six candidates). Bits 7 to 0 hold the literal, and bits
+8 + 24i + 23 to 8 + 24i hold candidate i after shortening, as valid bit, length minus 3 and distance
+minus 1, in the order of the input word. Bits above ``CAND_BITS`` are written as zero. Macro m of a
+bank stores bits 39m + 38 to 39m. The address is the position index. The greedy pass writes
+positions 0 upward, and the DP walk reads them from n - 1 down to 0.
+
+Choice banks
+~~~~~~~~~~~~
+
+A bank holds one choice word per position, in the format given in the Interface chapter. The
+literal is stored for every position, so the traceback never reads the candidate bank.
+
+Histograms
+~~~~~~~~~~
+
+Each histogram macro holds two halves of 64 words, one for each block parity, addressed as
+{half, word}. A word holds five 12-bit counters, lane j in bits 12j + 11 to 12j, and bits 63 to 60
+are zero. Literal/length symbol s is lane s mod 5 of word s / 5 (words 0 to 57), and distance
+symbol d is lane d mod 5 of word 58 + d / 5 (words 58 to 63). A cleared word is zero except word
+51, lane 1 (symbol 256), which holds 1. No counter exceeds 2,048.
+
+Counting is a read-modify-write pipeline that takes at most one count a cycle. A count reads the
+word, adds one to its lane and writes the word back. A write that is still pending is forwarded
+to a later read of the same word, so that counts to one word in consecutive cycles are exact and the
+macro's data are never used for a word written in the same cycle.
+
+A build starts by copying its half. The histogram raises ``cnt_hold``, waits until its counting
+pipeline is empty, then reads the 64 words of the half in order, one a cycle, and writes the cleared
+word into each as it is read. ``cnt_hold`` falls in the cycle after the last word. The macro has one
+read port, so no count is accepted during a copy. After a core reset both histograms are cleared in
+128 cycles, and ``cand_ready`` stays low until that is done.
+
+Windows
+~~~~~~~
+
+Each window copy holds the costs of the last 512 positions of the walk, four to a word, with cost[q]
+in lane q mod 4 (bits 16j + 15 to 16j for lane j) of word (q mod 512) / 4. A cost is written one
+lane at a time through the write mask, to all copies at once, in the cycle after it is registered.
+Copy i is read only for candidate i.
+
+Builder work memories
+~~~~~~~~~~~~~~~~~~~~~
+
+Work memory 0 serves the literal/length tree and work memory 1 the distance tree. Words 0 to 63
+hold the copy of the histogram half (memory 0 takes words 0 to 57, memory 1 words 58 to 63 at
+addresses 0 to 5), in the histogram's word format. Words 64 to 255 hold the queue of internal
+nodes, four nodes to a word, node j of a word in bits 16j + 15 to 16j. A node holds its weight in
+bits 11 to 0 and its number of internal children (0 to 2) in bits 13 to 12, and bits 15 and 14
+are zero. The 285 internal nodes of a literal/length tree take 72 words.
+
+Cost banks
+~~~~~~~~~~
+
+Each cost bank holds 316 code lengths of 4 bits in flops, the literal/length symbols 0 to 285 and
+the distance symbols 0 to 29. The builder writes five lengths a cycle, those of the five symbols of
+one histogram word, and lanes that map to no symbol are ignored. The DP walk reads the literal's
+length, and for each candidate the lengths of its length symbol (index symbol - 257) and distance
+symbol, through combinational multiplexers. Each bank has its own clock gate, enabled by a write to
+the bank.
+
+Huffman builder
+---------------
+
+The builder serves the cost builds and the final builds, one at a time. Each build works from its
+copy of the histogram and builds the literal/length tree in work memory 0 while it builds the
+distance tree in work memory 1. The literal/length tree sets the schedule.
+
+=======================================================================================  ========
+Step                                                                                     Cycles
+=======================================================================================  ========
+Copy and clear the histogram half, five counters a cycle. Form a table of how many       64
+symbols have each count from 1 to 63, and insert the at most 32 symbols with larger
+counts into a sorted list
+Merge, taking leaves from the count table and the sorted list in order and internal      160
+nodes from the queue in the work memory, two merges a cycle. Each new node records how
+many of its children are internal
+Count internal nodes by depth from the root down, one level at a time. A level's         90
+internal children are the next level, and c(d) is twice the internal nodes at depth
+d - 1 less those at depth d
+Read the copy, rank five symbols a cycle, and write their lengths to the cost bank or    64
+pack them into beats
+Control and pipeline                                                                     40
+Total                                                                                    418
+=======================================================================================  ========
+
+Merging makes internal nodes in order of non-decreasing weight, and their depths are then
+non-increasing in the order they are made, so the levels are contiguous runs of the queue read from
+its end. A symbol's rank is the number of used symbols with a smaller count plus the number with
+the same count and a smaller symbol number.
+
+Each build then waits until its fixed end. A cost build pulses ``cost_done`` exactly C cycles after
+``cost_start``, with C = ``COST_BUILD_CYCLES`` at most 440. A final build hands its last beat to
+the output stage exactly 460 cycles after ``final_start`` when ``clen_ready`` stays high, and
+later by the cycles that ``clen_ready`` is low. The builder asserts that every step ends within
+its build's fixed duration.
+
+DP engine
+---------
+
+The walk reads one position a cycle through the following pipeline.
+
+======  =========================================================================================
+Stage   Work
+======  =========================================================================================
+D1      read candidate bank b at position p
+D2      register the read data at the strip
+D3      register near the compare, drop candidates with p + L > n, flag candidates with
+        p + L = n, form the length and distance symbols and extra bits
+D4      cost-table lookups and the match cost of each candidate, window read issued for
+        candidates of length 9 or more
+E1      for each candidate, cost[p + L] from the bypass (lengths 3 to 8), from the window
+        (lengths 9 and more) or zero (flagged), plus the match cost
+E2      minimum over the candidates, a tree of ``NUM_CAND`` - 1 ``lzp_min_node`` instances
+E3      cost[p + 1] plus the literal's cost against the best candidate, register cost[p] and
+        the choice
+======  =========================================================================================
+
+The choice of position p is written to choice bank b in the cycle after E3.
+
+Loops
+~~~~~
+
+cost[p] closes in one cycle through E3, because cost[p + 1] is E3's own register. A three-byte
+match at p needs cost[p + 3], which E3 registered in the cycle before p reaches E1. The loop from a
+registered cost through the E1 add, the E2 minimum and the E3 compare back to the register is
+therefore three cycles.
+
+Bypass and window
+~~~~~~~~~~~~~~~~~
+
+The bypass holds the last six registered costs, cost[p + 3] to cost[p + 8] for the position p in
+E1, and serves candidates of lengths 3 to 8. The window serves lengths of 9 and more. When p is in
+D4 and issues a window read, the cost being written to the windows is cost[p + 4] or cost[p + 5],
+depending on where the read address is registered. A length of 9 or more reads cost[p + L] with
+p + L at least four positions above the written one, so it always lies in a different word. Lengths
+6 to 8 could fall in the written word, which is why the bypass serves them. An assertion in
+``lzp_dp`` checks that no window read addresses the word written in the same cycle. A cost is
+available in the window from the second cycle after it is registered, and cost[p + 9] was
+registered six cycles before p reaches D4. The window depth of 512 exceeds the longest match of
+258 plus the write distance, so no entry is overwritten before its last read.
+
+Block end
+~~~~~~~~~
+
+cost[n] is zero and is never registered, so neither the bypass nor the window holds it. D3 flags a
+candidate with p + L = n, and E1 takes zero for it on both paths. At the first position of a walk,
+E3 takes zero for cost[p + 1]. All other costs that a walk reads were written by the same walk.
+
+Clock-domain crossings
+----------------------
+
+``clk`` and ``pclk`` are asynchronous. Every signal that crosses passes a two-flop synchronizer
+(``lzp_sync2``), which has no reset and so keeps sampling through either reset.
+
+CTRL crossing
+~~~~~~~~~~~~~
+
+CTRL lives in the APB domain and crosses to the core as one word by a four-phase handshake in
+``lzp_ctrl_cdc``. The APB side keeps a pending flag, set by every write to CTRL, by the end of a
+core reset as seen through the synchronized STATUS reset bit, and by its own reset. When the flag is
+set, its request is low and the synchronized acknowledge is low, the APB side loads a held copy of
+CTRL, clears the flag and raises the request. The core side loads every bit of its copy of CTRL
+from the held copy in one cycle when the synchronized request is high and its acknowledge is low,
+and raises the acknowledge. The request falls when the APB side sees the acknowledge, and the
+acknowledge falls when the core side sees the request low.
+
+The held copy has no reset, so a round in flight at either reset still delivers a whole word.
+Bits that crossed separately could resolve a cycle apart and give a block a combination that was
+never written, which the single load prevents. Each half of a round takes at most 4 ``clk`` plus
+4 ``pclk`` periods. A value written while a round is in flight waits for that round to finish and
+then needs one more half round, so it reaches the core copy within 12 ``pclk`` periods of the
+write, the bound stated in the Interface chapter.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The idle flag and the block count cross from the core to the APB domain by a four-phase handshake in
+``lzp_status_cdc``, with the roles reversed. The core side loads a held copy (no reset) of
+{idle, count}, raises the request and repeats the round as soon as the previous one is complete.
+The APB side loads STATUS.IDLE and BLOCKS from the held copy when it sees the request. A round takes
+at most 8 ``pclk`` plus 8 ``clk`` periods. A change in the core waits at most one round for the
+next sample and half a round for its delivery, so the registers follow the core within 16 ``pclk``
+periods, read delay included. The core's synchronized reset crosses through its own ``lzp_sync2`` to STATUS.RESET. While
+that bit is set, the APB side holds IDLE and BLOCKS at 0.
+
+Resets
+------
+
+Each reset pin enters a synchronizer of two plain clocked flops (``lzp_reset_sync``), so that
+assertion and release both reach the domain aligned to its clock. Every other flop of the domain
+resets synchronously from the synchronizer output, except wide data registers that are always
+written before they are used, the held copies of the crossings and the data synchronizers.
+``cand_ready`` and ``pready`` are flops ANDed with their domain's synchronized reset, so no port
+accepts a transfer while the logic behind it is in reset. ``scan_mode`` bypasses both
+synchronizers.
+
+Effects of each reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  ===================================================  ==========================================
+Item                 Core reset (``rst_n``)                               APB reset (``presetn``)
+===================  ===================================================  ==========================================
+Blocks in flight     dropped, with their tokens and code lengths          continue
+Schedule, counters   cleared, block parity restarts at 0                  unaffected
+Histograms           cleared in 128 cycles after the reset ends           unaffected
+Core copy of CTRL    0 until the handshake runs after the reset           kept until the cleared CTRL arrives
+CTRL                 kept                                                 cleared, then sent to the core
+STATUS, BLOCKS       RESET reads 1, IDLE and BLOCKS read 0                IDLE and BLOCKS read 0 until the first
+                                                                          status round after the reset
+APB port             works normally                                       ``pready`` low during the reset
+===================  ===================================================  ==========================================
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``presetn`` are each held low for at least 4 ``pclk`` periods (40 ns, 32 ``clk``
+cycles), with both clocks running. The pin must be sampled low, the synchronizer output must stay
+low long enough for every flop of the domain to see it, and whatever the reset must clear in the
+other domain must see it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Low time at the pin
+   * - ``rst_n`` sampled cleanly by the core synchronizer, whose output then stays low for at least
+       one ``clk`` cycle, in which every core flop is cleared
+     - 2 ``clk``, 2.5 ns
+   * - The synchronized core reset sampled cleanly by the ``pclk`` synchronizer of STATUS.RESET,
+       which also restarts the CTRL handshake and clears IDLE and BLOCKS
+     - 2 ``pclk`` + 1 ``clk``, 21.25 ns
+   * - ``presetn`` sampled cleanly by the APB synchronizer, whose output then stays low for at least
+       one ``pclk`` cycle, in which every APB flop is cleared
+     - 2 ``pclk``, 20 ns
+
+A clean sample needs the signal to stay low for more than one period of the sampling clock, and
+each row counts two periods for margin. The largest need is 21.25 ns, and 40 ns nearly doubles it.
+Neither reset needs the other domain's handshake to finish, because a round in flight completes
+with a whole word after either reset, and the APB side starts a new round only when it sees the
+acknowledge low. The synchronizer stages and the clear set when the effects appear at the ports,
+as the Interface chapter gives, but not how long the pin must stay low. The histogram clear of 128
+``clk`` cycles runs after the core reset ends, with ``cand_ready`` low, and needs no longer reset.
+
+Late changes
+------------
+
+ECO 1, longest tie
+~~~~~~~~~~~~~~~~~~
+
+The base takes the literal on an exact tie between the literal step and the best candidate, and
+the lowest-index candidate on a tie between candidates. ECO 1 takes the longest tied match instead.
+In E2 the best candidate is the eligible candidate with the least m(i), then the greatest length,
+then the lowest index. In E3 the literal is taken only when its step costs strictly less than the
+best candidate's.
+
+The base minimum is a tree of ``lzp_min_node`` instances, each with a tie-break input
+``tie_take_a`` that its a-side (lower indices) wins on equal cost. The base ties it to 1. ECO 1
+drives it from a comparison of the two lengths (a wins when its length is at least b's) and
+reverses the compare in E3, about 110 cells against the limit of 150. The instances are kept
+through synthesis, and E2 and E3 keep at least 120 ps of setup slack at the slow corner. REVISION
+reads 1.
+
+ECO 2, far length-3 rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds CTRL bit 1, FAR3_DROP. A block whose copy of FAR3_DROP is 1 drops every candidate whose
+length after shortening is 3 and whose distance is over 4,096 (distance minus 1 of 4,096 or more).
+The rule sits in ``lzp_input`` after shortening, so one copy serves both passes. ECO 2 adds one
+flop to each word that carries CTRL: the register bit, the held copy of the crossing, the core
+copy and the block's copy taken with its first position. All are ordinary scan flops that join
+existing clock leaves and chains. The patch adds about 50 cells. REVISION reads 2, and ECO 2
+includes ECO 1.
+
+Sizing parameter
+----------------
+
+``NUM_CAND`` is the number of candidates per position. It starts at 6, and any value from 4 to 6
+is supported. It sets the number of
+window copies (``NUM_CAND``), the candidate-bank macros per bank (3 for 4 candidates, 4 for 5 or 6),
+the match-cost datapaths and the minimum tree. The input word keeps six candidate fields, and
+fields above ``NUM_CAND`` are ignored. Throughput does not depend on it. Its value is fixed at the
+first synthesis, within 4 to 6, to bring the design nearest 47,000 standard cells.
