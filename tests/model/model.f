@@ -1,0 +1,2 @@
+model/lzp_model_pkg.sv
+tests/model/lzp_model_tb.sv
