@@ -102,6 +102,9 @@ module einbeck_lzp #(
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_ready;
+  logic        beat_stage_ready;
+  logic        beats_allowed;
+  logic        eob_sent;
 
   // walk
   logic                   dp_start;
@@ -411,13 +414,17 @@ module einbeck_lzp #(
   lzp_out_stage #(.WIDTH(64)) u_clen_out (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .in_valid (beat_valid),
+    .in_valid (beat_valid && beats_allowed),
     .in_data  (beat_data),
-    .in_ready (beat_ready),
+    .in_ready (beat_stage_ready),
     .out_valid(clen_valid),
     .out_data (clen_data),
     .out_ready(clen_ready)
   );
+
+  // end-of-block tokens leaving the port, which release their block's code lengths
+  assign eob_sent = tok_valid && tok_ready && tok_data[31:30] == 2'b10;
+  assign beat_ready = beat_stage_ready && beats_allowed;
 
   lzp_sched u_sched (
     .clk          (clk),
@@ -451,6 +458,8 @@ module einbeck_lzp #(
     .tr_len       (tr_len),
     .tr_last      (tr_last),
     .tr_done      (tr_done),
+    .eob_sent     (eob_sent),
+    .beats_allowed(beats_allowed),
     .idle         (idle),
     .blocks       (blocks)
   );

@@ -32,6 +32,8 @@ module lzp_sched
   output logic [11:0] tr_len,
   output logic        tr_last,
   input  logic        tr_done,
+  input  logic        eob_sent,
+  output logic        beats_allowed,
   output logic        idle,
   output logic [31:0] blocks
 );
@@ -54,6 +56,7 @@ module lzp_sched
   logic [3:0]  count_final_start;
   logic [3:0]  count_final_copy;
   logic [3:0]  count_final_done;
+  logic [3:0]  count_eob_sent;
 
   // the length of block k is needed from the end of its pass to the start of its traceback,
   // and pass k+2 can end before that when the final build of block k-2 is late, so the
@@ -86,6 +89,7 @@ module lzp_sched
       count_tr_done <= 4'd0;
       count_final_copy <= 4'd0;
       count_final_done <= 4'd0;
+      count_eob_sent <= 4'd0;
     end else begin
       count_begin <= count_begin + {3'd0, block_begin};
       count_greedy <= count_greedy + {3'd0, greedy_done};
@@ -96,6 +100,7 @@ module lzp_sched
       count_tr_done <= count_tr_done + {3'd0, tr_done};
       count_final_copy <= count_final_copy + {3'd0, final_copied};
       count_final_done <= count_final_done + {3'd0, final_done};
+      count_eob_sent <= count_eob_sent + {3'd0, eob_sent};
     end
   end
 
@@ -120,6 +125,10 @@ module lzp_sched
       last_table[count_greedy[1:0]] <= greedy_last;
     end
   end
+
+  // a block's code lengths wait until its end-of-block token has left the token port,
+  // since a long tok_ready stall could otherwise let them overtake its last tokens
+  assign beats_allowed = count_eob_sent != count_final_done;
 
   // waits between stages
   assign pass_to_pos0 = count_begin - count_dp_pos0;
