@@ -80,7 +80,7 @@ module lzp_apb (
     end
     if (hit_status) begin
       read_value[0] = core_in_reset;
-      read_value[1] = status_idle;
+      read_value[1] = status_idle && !core_in_reset;
     end
     if (hit_blocks) begin
       read_value = status_blocks;

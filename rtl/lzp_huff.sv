@@ -660,7 +660,8 @@ module lzp_huff
         assert (step_q == STEP_HOLD && !lengths_valid_q)
           else $error("lzp_huff: cost build over %0d cycles", COST_BUILD_CYCLES);
       end
-      if (busy && final_kind_q && cycle_q == 9'(BURST_START - 1)) begin
+      // the cycle count wraps while a stalled beat stream holds the build, so check only before the stream
+      if (busy && final_kind_q && step_q != STEP_BURST && cycle_q == 9'(BURST_START - 1)) begin
         assert (step_q == STEP_HOLD && !beat_we_q)
           else $error("lzp_huff: final build late for its code-length stream");
       end

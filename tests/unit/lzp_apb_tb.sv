@@ -384,7 +384,7 @@ module lzp_apb_tb;
       core_reset(400);
       begin
         repeat (10) @(negedge pclk);
-        check_read(ADDR_STATUS, 32'h3, 1'b0);
+        check_read(ADDR_STATUS, 32'h1, 1'b0);
         check_read(ADDR_BLOCKS, 32'd0, 1'b0);
         check_read(ADDR_CTRL, 32'd1, 1'b0);
         apb_idle();
