@@ -1,0 +1,80 @@
+#!/bin/bash
+# eqcheck of a layout netlist against the RTL: tools/eqcheck.sh NETLIST STAGES FILES OUT
+# The reference comes from gatesyn ref, both without the scan outputs; scan_en and
+# scan_mode are held at 0, and both resets are applied first.
+# eqcheck refuses links and inputs in its own folder, so it runs in the real OUT with the
+# inputs one folder below.
+set -euo pipefail
+
+netlist=$1
+stages=$2
+files=$3
+out=$(realpath -m "$4")
+lib_dir=$PLATFORM_DIR/lib/NLDM
+
+rm -rf "$out"
+mkdir -p "$out/inputs"
+
+libs=()
+for vt in LVT SLVT; do
+  for group in INVBUF SIMPLE AO OA; do
+    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)")
+  done
+  libs+=("$(ls $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib)")
+done
+libs+=("$(ls $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)" "$(ls $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)")
+for macro in fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64; do
+  libs+=("$lib_dir/$macro.lib")
+done
+
+# reference from the RTL
+lib_flags=()
+for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
+gatesyn ref --top einbeck_lzp "${lib_flags[@]}" --remove-port scan_out \
+  --findings "$out/inputs/ref.findings" -f "$files" -o "$out/inputs/ref.v"
+
+# the netlist without scan outputs and without the tap cells, which have no function
+python3 - "$netlist" "$out/inputs/net.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^\s*TAPCELL_\S+ \S+ \(\);\n", "", text, flags=re.M)
+header = re.search(r"module\s+einbeck_lzp\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")]
+ports = ", ".join(port for port in ports if port != "scan_out")
+text = text[:header.start(1)] + ports + text[header.end(1):]
+text = re.sub(r"^(\s*)output\s+(\[16:0\])\s*scan_out\s*;", r"\1wire \2 scan_out;", text, count=1, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PYTHON
+
+cp -r "$stages" "$out/inputs/stages"
+
+# where the RTL holds x (reads past the end of an array), any value of the netlist may stand
+golden_x=free
+if grep -q "^x " "$out/inputs/ref.findings"; then golden_x=dont_care; fi
+
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$out/job.yaml" <<JOB
+input_paths:
+  - ['inputs/ref.v', 'inputs/ref.v.boxes']
+  - ['inputs/net.v', 'inputs/ref.v.boxes']
+verilog_design1_top: 'einbeck_lzp'
+verilog_design2_top: 'einbeck_lzp'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 6
+hints: ['inputs/stages']
+threads: ${THREADS:-8}
+budget_wall_s: ${EQUIVALENCE_WALL_S:-1500}
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$out"
+eqcheck --config job.yaml
