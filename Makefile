@@ -1,0 +1,36 @@
+# einbeck_lzp build and check targets
+TOP := einbeck_lzp
+BUILD := build/$(TOP)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/sim.mk
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: test ci macro-models model-test unit bench lock signoff clean
+
+# continuous integration: sources, bench and mutants, then the flow through global placement
+test: ci
+
+ci: macro-models model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) layout-check
+
+lock:
+	signoff lock
+
+# own model tests
+macro-models:
+	mkdir -p $(BUILD)/sim/macro_models
+	$(SIM) $(SIM_ARGS) models/fakeram7_2048x39.v models/fakeram_256x64.v models/fakeregfile_128x64.v \
+	  tests/models/macro_models_tb.sv --top macro_models_tb
+
+model-test:
+	mkdir -p $(BUILD)/sim/model
+	$(SIM) $(SIM_ARGS) -f tests/model/model.f --top lzp_model_tb
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,64 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# core size from the synthesized areas; each flop counts with the area of its scan twin
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN} [$master getName] SDFH twin]} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {[in_microns [$master getWidth]] * [in_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.46
+set aspect 1.25
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+
+# pins sit on the die edge, a few rows outside the core
+set margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# scan flops in place of plain ones, before anything is placed
+source [file dirname [info script]]/scan_swap.tcl
+
+# macros, keep-outs, pins
+source [file dirname [info script]]/macros.tcl
+source [file dirname [info script]]/pins.tcl
+
+# rows around the macros, then taps every 25 um and at each row end, which keeps every
+# cell within the 30 um tap rule
+set tap_cell TAPCELL_ASAP7_75t_R
+cut_rows -endcap_master $tap_cell -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+source [file dirname [info script]]/short_rows.tcl
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# supply grid
+source [file dirname [info script]]/power.tcl
+
+report_design_area
+write_stage floorplan

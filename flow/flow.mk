@@ -1,0 +1,77 @@
+# layout flow: synthesis, floorplan, placement, and the checks of the flow through
+# global placement; the programs come from tools/tools.mk
+
+TOP ?= einbeck_lzp
+BUILD ?= build/$(TOP)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+RTL_FILES := rtl/files.f
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+PLACED_STAGE ?= global_place
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) $(LAYOUT_SETTINGS)
+
+export PLATFORM_DIR THREADS
+LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+
+.PHONY: synth floorplan global-place place ci-flow eqcheck early layout-check picture power-sources
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	SYNTH_FILES=$(RTL_FILES) SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS) \
+	  $(RUN_SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	cat $(BUILD)/synth/area.txt
+
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+$(BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST) $(FLOW_SCRIPTS)
+	mkdir -p $(BUILD)/floorplan
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan/floorplan.log; exit 1)
+
+global-place: $(BUILD)/global_place/$(TOP).odb
+
+$(BUILD)/global_place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb $(FLOW_SCRIPTS)
+	mkdir -p $(BUILD)/global_place
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/global_place.tcl > $(BUILD)/global_place/global_place.log 2>&1 || (tail -20 $(BUILD)/global_place/global_place.log; exit 1)
+
+place: $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/global_place/$(TOP).odb $(FLOW_SCRIPTS)
+	mkdir -p $(BUILD)/place
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; exit 1)
+	cat $(BUILD)/place/reports/summary.txt $(BUILD)/place/reports/units.txt
+
+# the flow of continuous integration, through global placement, with its checks in both modes
+ci-flow: $(BUILD)/global_place/$(TOP).odb
+	$(LAYOUT_ENV) MODE=func $(RUN_LAYOUT) flow/ci_checks.tcl > $(BUILD)/global_place/checks_func.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/global_place/checks_func.log; exit 1)
+	$(LAYOUT_ENV) MODE=shift SDC_FILE=$(SHIFT_SDC) $(RUN_LAYOUT) flow/ci_checks.tcl > $(BUILD)/global_place/checks_shift.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/global_place/checks_shift.log; exit 1)
+	tail -q -n 1 $(BUILD)/global_place/checks_func.log $(BUILD)/global_place/checks_shift.log
+
+# the last netlist of the flow of continuous integration against the RTL
+eqcheck: $(BUILD)/global_place/$(TOP).odb
+	$(RUN_EQUIVALENCE) $(BUILD)/global_place/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) $(BUILD)/eqcheck
+
+# constraints and taps of the placed design, by the sign-off command
+early: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(PLACED_STAGE)/$(TOP).def
+
+# the placed design against the floorplan and scan targets
+layout-check: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
+	CHECK_DESIGN=$(BUILD)/floorplan/$(TOP).odb CHECK_STAGE=floorplan $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/floorplan/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/floorplan/layout_check.log; exit 1)
+	CHECK_DESIGN=$(BUILD)/$(PLACED_STAGE)/$(TOP).odb CHECK_STAGE=placed $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/$(PLACED_STAGE)/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/$(PLACED_STAGE)/layout_check.log; exit 1)
+	grep -h "^layout check" $(BUILD)/floorplan/layout_check.log $(BUILD)/$(PLACED_STAGE)/layout_check.log
+
+# pictures of the placed design and of the congestion estimate at global placement
+picture: $(BUILD)/place/$(TOP).odb
+	mkdir -p $(BUILD)/images doc/images
+	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_OUT=$(BUILD)/images/placement.png $(RUN_PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/global_place/$(TOP).def PICTURE_OUT=$(BUILD)/images/global_placement.png \
+	  PICTURE_CONGESTION=$(BUILD)/images/congestion.png $(RUN_PICTURE) flow/picture.tcl
+	cp $(BUILD)/images/placement.png $(BUILD)/images/congestion.png doc/images/
+
+# supply feed points for sign-off, from the built grid
+power-sources: $(BUILD)/floorplan/$(TOP).odb
+	$(LAYOUT_ENV) SOURCES_OUT=flow/power_sources.toml $(RUN_LAYOUT) flow/power_sources.tcl

@@ -1,0 +1,50 @@
+Runs
+====
+
+Timing is at the slow corner with ideal clocks, uncertainty and derates; area is the standard
+cells' (taps aside) beside 37,521 um2 of macros. No run has been routed yet, so no DRC count
+exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - stand-in top with the 20 macros, 44,218 cells (:doc:`flow_checks_supply`)
+     - detailed placement
+     - +146.8
+     - 0
+     - -8.9
+     - 0.099
+     - not routed
+     - 7,291.6
+   * - full RTL, 50,662 cells (:doc:`placement_first`)
+     - detailed placement
+     - +85.3
+     - 0
+     - -8.6
+     - 0.099
+     - not routed
+     - 7,742.6
+   * - full RTL, 48,136 cells, logic kept in placement (:doc:`synthesis_first`, :doc:`equivalence_first`, :doc:`early_first`)
+     - detailed placement; flow checks, equivalence, early sign-off and layout check pass
+     - +120.7
+     - 0
+     - -8.6
+     - 0.099
+     - not routed
+     - 7,413.6
+   * - full RTL, 50,351 cells, the continuous-integration targets in ``build/einbeck_lzp``
+     - global placement; flow checks, equivalence and layout check pass
+     - not reported
+     - not reported
+     - not reported
+     - 0.099
+     - not routed
+     - 6,751.5 after synthesis
