@@ -79,11 +79,14 @@ package lzp_pkg;
   function automatic logic [4:0] distance_symbol(input logic [14:0] dist_m1);
     logic [3:0] top;
     logic [4:0] symbol;
+    logic [15:0] widened;
     top = msb_index(dist_m1);
+    // one spare bit keeps the select in range for the small distances, which take the other branch
+    widened = {1'b0, dist_m1};
     if (dist_m1 < 15'd4) begin
       symbol = dist_m1[4:0];
     end else begin
-      symbol = {top, 1'b0} + {4'd0, dist_m1[top - 4'd1]};
+      symbol = {top, 1'b0} + {4'd0, widened[top - 4'd1]};
     end
     return symbol;
   endfunction
