@@ -96,6 +96,18 @@ module lzp_huff
 
   assign start = (cost_start || final_start) && !busy;
 
+  // the wide tables are cleared a cycle after the start to keep the start inputs off their
+  // fan-out. The first histogram word arrives two cycles later at the earliest.
+  logic clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -171,13 +183,23 @@ module lzp_huff
   logic        update_scan;
   logic [59:0] update_counts;
   logic [5:0]  update_word;
+  logic [5:0]  word_next;
+
+  // the word's tree and symbol lanes are decoded before the register
+  logic        word_ll_q;
+  logic [4:0]  word_mask_q;
+
+  assign word_next = step_q == STEP_COPY ? (final_kind_q ? fhist_copy_word : ghist_copy_word) : scan_read_word_q;
 
   always_ff @(posedge clk) begin
+    if (step_q == STEP_COPY || scan_read_q) begin
+      word_index_q <= word_next;
+      word_ll_q <= word_next < 6'(LL_WORDS);
+      word_mask_q <= word_mask(word_next);
+    end
     if (step_q == STEP_COPY) begin
-      word_index_q <= final_kind_q ? fhist_copy_word : ghist_copy_word;
       word_data_q <= final_kind_q ? fhist_copy_data : ghist_copy_data;
     end else if (scan_read_q) begin
-      word_index_q <= scan_read_word_q;
       word_data_q <= work0_rdata[59:0];
     end
   end
@@ -213,11 +235,11 @@ module lzp_huff
   ) u_leaves_ll (
     .clk          (clk),
     .rst_n        (rst_n),
-    .clear        (start),
-    .update_valid (update_valid && update_word < 6'(LL_WORDS)),
+    .clear        (clear_q),
+    .update_valid (update_valid && word_ll_q),
     .update_scan  (update_scan),
     .update_counts(update_counts),
-    .update_mask  (word_mask(update_word)),
+    .update_mask  (word_mask_q),
     .runs_start   (runs_start),
     .run_valid    (ll_run_valid),
     .run_weight   (ll_run_weight),
@@ -231,8 +253,8 @@ module lzp_huff
   lzp_huff_dist u_dist (
     .clk        (clk),
     .rst_n      (rst_n),
-    .clear      (start),
-    .load_valid (update_valid && !update_scan && update_word >= 6'(LL_WORDS)),
+    .clear      (clear_q),
+    .load_valid (update_valid && !update_scan && !word_ll_q),
     .load_word  (3'(update_word - 6'(LL_WORDS))),
     .load_counts(update_counts),
     .runs_start (runs_start),
@@ -242,7 +264,7 @@ module lzp_huff
     .run_take   (dist_run_take),
     .runs_done  (dist_runs_done),
     .used_total (dist_used),
-    .scan_valid (update_valid && update_scan && update_word >= 6'(LL_WORDS)),
+    .scan_valid (update_valid && update_scan && !word_ll_q),
     .scan_word  (3'(update_word - 6'(LL_WORDS))),
     .scan_rank  (dist_rank)
   );
@@ -396,6 +418,7 @@ module lzp_huff
   logic        scan_rank_valid_q;
   logic [5:0]  scan_rank_word_q;
   logic [4:0]  scan_rank_used_q;
+  logic        scan_rank_dist_q;
 
   assign scan_issue = step_q == STEP_SCAN && scan_index_q < 7'd64;
 
@@ -421,8 +444,9 @@ module lzp_huff
     end
     if (scan_data_valid_q) begin
       scan_rank_word_q <= word_index_q;
+      scan_rank_dist_q <= !word_ll_q;
       for (int lane = 0; lane < 5; lane++) begin
-        scan_rank_used_q[lane] <= word_mask(word_index_q)[lane] && word_data_q[12 * lane +: 12] != 12'd0;
+        scan_rank_used_q[lane] <= word_mask_q[lane] && word_data_q[12 * lane +: 12] != 12'd0;
       end
     end
   end
@@ -431,7 +455,7 @@ module lzp_huff
   logic        rank_dist;
   logic [3:0]  lane_length [5];
 
-  assign rank_dist = scan_rank_word_q >= 6'(LL_WORDS);
+  assign rank_dist = scan_rank_dist_q;
 
   always_comb begin
     for (int lane = 0; lane < 5; lane++) begin
@@ -502,7 +526,7 @@ module lzp_huff
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || clear_q) begin
       pack_q <= 80'd0;
       pack_fill_q <= 5'd0;
       beat_index_q <= 5'd0;
@@ -543,7 +567,7 @@ module lzp_huff
     && 2'(burst_count_q + {1'b0, burst_read_q} - {1'b0, burst_pop}) < 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || clear_q) begin
       burst_index_q <= 5'd0;
       burst_read_q <= 1'b0;
       burst_count_q <= 2'd0;

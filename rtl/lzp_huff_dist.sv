@@ -60,12 +60,12 @@ module lzp_huff_dist
     end
   end
 
-  // rank among the used symbols by count, then symbol, one symbol broadcast a cycle
-  logic [COUNT_BITS-1:0] key;
-  logic                  key_used;
-
-  assign key = count_q[broadcast_q];
-  assign key_used = used_q[broadcast_q];
+  // rank among the used symbols by count, then symbol, one symbol broadcast a cycle, registered
+  // before the compares
+  logic [COUNT_BITS-1:0] key_q;
+  logic [4:0]            key_symbol_q;
+  logic                  key_used_q;
+  logic                  compare_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -83,11 +83,27 @@ module lzp_huff_dist
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      compare_q <= 1'b0;
+    end else begin
+      compare_q <= ranking_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ranking_q) begin
+      key_q <= count_q[broadcast_q];
+      key_symbol_q <= broadcast_q;
+      key_used_q <= used_q[broadcast_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int symbol = 0; symbol < DIST_SYMBOLS; symbol++) begin
       if (runs_start) begin
         rank_q[symbol] <= 5'd0;
-      end else if (ranking_q && key_used) begin
-        if (key < count_q[symbol] || (key == count_q[symbol] && broadcast_q < 5'(symbol))) begin
+      end else if (compare_q && key_used_q) begin
+        if (key_q < count_q[symbol] || (key_q == count_q[symbol] && key_symbol_q < 5'(symbol))) begin
           rank_q[symbol] <= rank_q[symbol] + 5'd1;
         end
       end
@@ -121,7 +137,7 @@ module lzp_huff_dist
     end
   end
 
-  assign run_valid = emitting_q && !ranking_q;
+  assign run_valid = emitting_q && !ranking_q && !compare_q;
   assign run_weight = {2'd0, emit_weight};
   assign run_left = 9'd1;
   assign runs_done = !emitting_q;

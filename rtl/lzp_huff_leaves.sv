@@ -151,10 +151,11 @@ module lzp_huff_leaves #(
     end
   end
 
-  // rank of each large count among the large ones, one broadcast a cycle
-  logic [11:0] rank_key;
-
-  assign rank_key = large_count_q[SLOT_BITS'(rank_index_q)];
+  // rank of each large count among the large ones, one broadcast a cycle, registered before
+  // the compares
+  logic [11:0]        rank_key_q;
+  logic [SLOT_BITS:0] rank_key_index_q;
+  logic               rank_compare_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -172,11 +173,26 @@ module lzp_huff_leaves #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      rank_compare_q <= 1'b0;
+    end else begin
+      rank_compare_q <= ranking_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ranking_q) begin
+      rank_key_q <= large_count_q[SLOT_BITS'(rank_index_q)];
+      rank_key_index_q <= rank_index_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < LARGE_SLOTS; slot++) begin
       if (runs_start) begin
         large_rank_q[slot] <= '0;
-      end else if (ranking_q) begin
-        if (rank_key < large_count_q[slot] || (rank_key == large_count_q[slot] && rank_index_q < (SLOT_BITS + 1)'(slot))) begin
+      end else if (rank_compare_q) begin
+        if (rank_key_q < large_count_q[slot] || (rank_key_q == large_count_q[slot] && rank_key_index_q < (SLOT_BITS + 1)'(slot))) begin
           large_rank_q[slot] <= large_rank_q[slot] + 1'b1;
         end
       end
@@ -245,7 +261,7 @@ module lzp_huff_leaves #(
       run_valid = 1'b1;
       run_weight = {6'd0, run_count_q};
       run_left = 9'(run_left_q);
-    end else if (runs_state_q == RUNS_LARGE && !ranking_q) begin
+    end else if (runs_state_q == RUNS_LARGE && !ranking_q && !rank_compare_q) begin
       run_valid = 1'b1;
       run_weight = large_weight;
       run_left = 9'd1;
