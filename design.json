@@ -67,15 +67,18 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=stalls +seed=2",
+   "+test=stalls +seed=11",
    "+test=directed +seed=3",
    "+test=long_stall +seed=4",
    "+test=latency +seed=5",
    "+test=hold +seed=6",
    "+test=core_reset +seed=7",
    "+test=apb_reset +seed=8",
-   "+test=min_reset +seed=9",
-   "+test=apb +seed=10"
-  ]
+   "+test=min_reset +seed=9 +verilator+rand+reset+2",
+   "+test=apb +seed=10",
+   "+test=mixed +seed=12"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/lzp_model_pkg.sv",
