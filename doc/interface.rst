@@ -210,7 +210,8 @@ Field bits    Field
 ============  ===========================================================================
 
 A block ends after 2,048 positions, or earlier at a position with the stream-last bit set. The
-next position starts a new block. Candidates above ``NUM_CAND`` are ignored. A candidate that runs
+next position starts a new block. Candidates 4 and 5 are ignored, because the design is built with
+``NUM_CAND`` = 4. A candidate that runs
 past the end of a 2,048-position block is shortened, and the Specification chapter gives the rule.
 In the last block of a stream no candidate may run past the last position. If one does, the
 tokens still form a legal parse of the block, but the parse may not be the cheapest.
@@ -255,9 +256,10 @@ Ordering and throughput
 * Every token of a block, its end-of-block token included, is transferred before the block's first
   code-length beat is offered.
 * The tokens of block k + 1 start before the code lengths of block k. With the input at full rate
-  (``cand_valid`` high in every cycle) and both output streams ready, at most B = 900 tokens of block k + 1 are transferred up to and
-  including the cycle of block k's last code-length beat. The receiver must take that many without
-  waiting for the code lengths. It may stop taking tokens after B, and the design then only slows
+  (``cand_valid`` high in every cycle) and both output streams ready, at most B = 900 tokens of
+  block k + 1 are transferred up to and including the cycle of block k's last code-length beat. The
+  receiver must take that many without waiting for the code lengths. The schedule gives at most
+  619, and B keeps a margin above that figure. It may stop taking tokens after B, and the design then only slows
   down, because no final build waits for the next block's tokens.
 * When ``clen_ready`` or the input stalls, tokens of later blocks can precede a block's code lengths
   by more than B, and the order between the two streams is then free apart from the rule above.
@@ -311,8 +313,8 @@ and every block in flight completes. FAR3_DROP applies the far length-3 rule of 
 that starts while it is set.
 
 Each block takes the value of CTRL that the core's copy holds in the cycle in which its first
-position is accepted. A write to CTRL reaches the core's copy at most 12 ``pclk`` periods after the
-edge that completes it, provided no later write follows. The core's copy always holds a value
+position is accepted. A write to CTRL reaches the core's copy at most 7 ``pclk`` plus 5 ``clk``
+periods (76.25 ns) after the edge that completes it, provided no later write follows. The core's copy always holds a value
 that CTRL held, never a mix of two values.
 
 STATUS.RESET reads 1 in every read that completes at least 4 ``pclk`` periods after ``rst_n``
@@ -323,7 +325,8 @@ acceptance of its first position until its final build hands its last beat to th
 read of BLOCKS returns at least the
 number of blocks whose last code-length beat was transferred 16 ``pclk`` periods before the read
 completes, and at most one more than the number transferred by then. After an APB reset alone, IDLE
-and BLOCKS read 0 until the first status round, at most 16 ``pclk`` periods after the reset ends.
+reads 1 and BLOCKS reads 0 until the first status round, at most 16 ``pclk`` periods after the
+reset ends.
 
 Resets
 ------
@@ -358,9 +361,10 @@ edge starts, so no transfer happens at the following edge.
      - dropped
      - continue
    * - CTRL
-     - kept, and sent to the core's copy again after the reset, within 12 ``pclk`` periods after
-       STATUS.RESET returns to 0
-     - cleared, and sent to the core's copy within 12 ``pclk`` periods after R1, so no block starts
+     - kept, and sent to the core's copy again after the reset, within 7 ``pclk`` plus 5 ``clk``
+       periods after STATUS.RESET returns to 0
+     - cleared, and sent to the core's copy within 7 ``pclk`` plus 5 ``clk`` periods after R1, so no
+       block starts
        after that until ENABLE is written again
 
 A position accepted at A1, and a token or beat transferred at A2, belong to dropped blocks. The
@@ -384,7 +388,7 @@ Where requests meet
      - ``pready`` stays low until the reset ends, then the access completes normally.
    * - CTRL write against a block start
      - A block whose first position is accepted before the write completes takes the old value.
-       One accepted at least 12 ``pclk`` periods after it takes the new value. Between the two the
+       One accepted at least 7 ``pclk`` plus 5 ``clk`` periods after it takes the new value. Between the two the
        order is free, and the block takes either value whole.
    * - Two CTRL writes close together
      - The core's copy ends equal to the last value written. An intermediate value can be skipped.

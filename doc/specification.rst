@@ -2,11 +2,13 @@ Specification
 =============
 
 Einbeck-LZP is the optimal parser of one compression engine. It takes a byte stream from the match
-search engine as positions, each with its literal byte and up to six candidate matches, and chooses
+search engine as positions, each with its literal byte and candidate matches, and chooses
 for every block of 2,048 positions the sequence of literals and matches with the lowest cost in
 bits. It sends that sequence as tokens, followed by the block's final Huffman code lengths. The
 costs come from a first, greedy parse of the same block. The design is one flat level,
-``einbeck_lzp``, in ASAP7 with 20 SRAM macros, and runs at 800 MHz at the slow corner.
+``einbeck_lzp``, in ASAP7 with 16 SRAM macros, and runs at 800 MHz at the slow corner. The input
+word has room for six candidates, and the design is built with ``NUM_CAND`` = 4, so it uses
+candidates 0 to 3 and ignores candidates 4 and 5.
 
 The ports, word formats at the ports, registers and ordering rules are given in the Interface
 chapter, and the units and their protocols in the Microarchitecture chapter.
@@ -24,8 +26,7 @@ Candidate shortening
 
 Each candidate is shortened once, as its position is accepted, and both passes see the result. A
 valid candidate of length L at index p with L > 2,048 - p gets length 2,048 - p. If that length is
-below 3, the valid bit is cleared and the other fields are kept. Candidates above ``NUM_CAND`` are
-ignored. With ECO 2 and the block's FAR3_DROP set, a valid candidate whose length after
+below 3, the valid bit is cleared and the other fields are kept. Candidates 4 and 5 are ignored. With ECO 2 and the block's FAR3_DROP set, a valid candidate whose length after
 shortening is 3 and whose distance is over 4,096 is then dropped as well.
 
 Shortening uses the full block size, because the input stage does not know that a block will end
@@ -109,7 +110,10 @@ A tree with one used symbol gives that symbol length 1. Unused symbols get 15 in
 0 in a final build, so a final build for a block with no match gives every distance symbol length
 0. No length exceeds 15. A block's literal/length counts add up to at most 2,049 and its distance
 counts to at most 682, while a Huffman tree of depth 16 needs a total weight of at least the
-Fibonacci number F(18) = 2,584. The builder asserts the limit.
+Fibonacci number F(18) = 2,584. With the leaf-first rule of step 2, a 15-bit code needs counts
+adding up to at least 2,206, more than a block's 2,049, so the deepest code is 14 bits and the
+limit holds with margin. ``lzp_huff_depth`` asserts it (``lzp_huff_depth: code longer than 15
+bits``).
 
 Final code lengths
 ~~~~~~~~~~~~~~~~~~
@@ -142,7 +146,7 @@ once.
      - ``lzp_huff``
      - greedy histogram half b
      - cost bank b
-     - exactly ``COST_BUILD_CYCLES``
+     - exactly ``COST_BUILD_CYCLES`` = 400 cycles
    * - DP walk
      - ``lzp_dp``
      - candidate bank b, cost bank b, windows
@@ -152,7 +156,7 @@ once.
      - ``lzp_trace``
      - choice bank b
      - tokens, final histogram half b
-     - n + 1 cycles with ``tok_ready`` high, plus holds
+     - n + 7 cycles with ``tok_ready`` high, plus holds
    * - Final build
      - ``lzp_huff``
      - final histogram half b
@@ -171,14 +175,22 @@ Greedy pass    DP walk k - 2 has issued its read of position 0 (candidate bank b
                copied greedy histogram half b, cost build k - 1 has finished its copy, the histograms
                have been cleared after the core reset, 2,290 cycles have passed since the first
                accepted position of block k - 1, and ENABLE of the core copy of CTRL is 1
-Cost build     greedy pass k has ended and the builder is idle. A cost build has priority over a
-               waiting final build
+Cost build     greedy pass k has ended, the builder is idle and DP walk k - 2 is done (cost bank b).
+               A cost build has priority over a waiting final build
 DP walk        cost build k is done, traceback k - 2 is done (choice bank b) and DP walk k - 1 is done
 Traceback      DP walk k is done, traceback k - 1 is done and final build k - 2 has copied final
                histogram half b. The traceback holds while a final build copies the other half
-Final build    traceback k is done and its end-of-block token has been transferred at the port, the
-               builder is idle, no cost build is waiting, and the admission rule holds
+Final build    traceback k is done, the builder is idle, no cost build is waiting, and the admission
+               rule holds
 =============  ========================================================================================
+
+The code-length beats of block k are held until the end-of-block token of block k has been
+transferred at the token port. The scheduler counts end-of-block tokens at the port
+(``eob_sent``) and allows beats (``beats_allowed``) only while fewer final builds have finished than
+end-of-block tokens have left. Without this, a long ``tok_ready`` stall could let a block's code
+lengths overtake its last tokens. Each wait adds 2 cycles from the event that releases it to the
+start pulse (for example from ``greedy_done`` to ``cost_start``), and ``start_ok`` reaches
+``cand_ready`` one cycle later.
 
 Settings from CTRL are taken once per block, from the core copy of CTRL in the cycle in which the
 block's first position is accepted. ENABLE only gates the start of a pass. A pass that is open when
@@ -191,36 +203,65 @@ walk k - 2, which had issued its last read before greedy pass k started.
 Pass spacing and the cost-build budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let S = 2,290 be the pass spacing, N = 2,048 the block size and C = ``COST_BUILD_CYCLES``. The
-candidate banks are single-port, so the greedy pass of block k + 2 waits until the DP walk of block
-k has read position 0. With full-rate input and full blocks, the first position of block k + 2
-is therefore accepted 2N + C + L cycles after that of block k at the earliest, where L is the sum
-of three latencies.
+Let S = 2,290 be the pass spacing, N = 2,048 the block size and C = ``COST_BUILD_CYCLES`` = 400.
+The candidate banks are single-port, so the greedy pass of block k + 2 waits until the DP walk of
+block k has read position 0. With full-rate input and full blocks, the first position of block
+k + 2 can therefore be accepted no sooner than 2N + C + L cycles after that of block k, where L is
+the sum of the latencies around the cost build and the walk.
 
-=======  ===========================================================================  =========
-Symbol   Latency                                                                      Allotted
-=======  ===========================================================================  =========
-L_gc     from the cycle after block k's last accepted position to ``cost_start``      24
-L_cd     from ``cost_done`` to the cycle in which the DP walk reads position n - 1    8
-L_pg     from the cycle after the read of position 0 to the cycle in which block      12
-         k + 2's first position is accepted
-=======  ===========================================================================  =========
+.. list-table::
+   :header-rows: 1
 
-The spacing makes every stage repeat every S cycles, provided that the bank is free in time, that
-is 2N + C + L <= 2S, or C + L <= 484. C is at most 440 and L at most 44. This is the tightest
-budget of the design. If passes were started as soon as their bank was free, they would pair up,
-and blocks would complete alternately about 2,048 and 2,500 cycles apart. In steady state
-``cand_ready`` is low for S - N = 242 cycles between blocks.
+   * - From
+     - To
+     - Cycles
+   * - last position of block k accepted (cycle 2,047)
+     - ``pos_valid`` of that position
+     - 2
+   * - ``pos_valid`` of the last position
+     - ``block_done`` (``greedy_done``)
+     - 4
+   * - ``greedy_done``
+     - ``cost_start``
+     - 2
+   * - ``cost_start``
+     - ``cost_done``
+     - C = 400
+   * - ``cost_done``
+     - ``dp_start``
+     - 2
+   * - ``dp_start``
+     - read of position n - 1
+     - 1
+   * - read of position n - 1
+     - read of position 0
+     - n - 1 = 2,047
+   * - read of position 0 (``dp_pos0``)
+     - ``start_ok``
+     - 2
+   * - ``start_ok``
+     - ``cand_ready`` high, first position of block k + 2 accepted
+     - 1
+
+The earliest acceptance is then cycle 2,047 + 2 + 4 + 2 + 400 + 2 + 1 + 2,047 + 2 + 1 = 4,508,
+which is 2N + C + L with L = 12. The spacing makes every stage repeat every S cycles, provided
+that the bank is free in time, that is 2N + C + L <= 2S, or C + L <= 484. With C = 400 and L = 12
+the margin is 72 cycles. In the testbench (bench run workload) the first position of block k + 2
+is accepted 75 cycles after the read of position 0 of block k, at cycle 2S = 4,580, held by the
+spacing and not by the bank. If passes were started as soon as their bank was free, they would
+pair up, and blocks would complete alternately about 2,048 and 2,500 cycles apart. In steady
+state ``cand_ready`` is low for S - N = 242 cycles between blocks.
 
 Fixed-duration builds
 ~~~~~~~~~~~~~~~~~~~~~
 
-A cost build takes exactly C cycles from ``cost_start`` to ``cost_done``, and a final build exactly
-460 cycles from ``final_start`` to ``final_done`` when ``clen_ready`` stays high, whatever the
-counts. In steady state the final build of block k follows the cost build of block k + 2, so block
-k completes at a fixed offset from the first position of block k + 2, and a block completes every
-2,290 cycles. With data-dependent build times, that offset would vary from block to block, and two
-completions could fall more than 2,300 cycles apart with the same average.
+A cost build takes exactly C = 400 cycles from ``cost_start`` to ``cost_done``, and a final build
+exactly 460 cycles from ``final_start`` to ``final_done`` when ``clen_ready`` stays high and the
+block's end-of-block token has left the port, whatever the counts. In steady state the final build
+of block k follows the cost build of block k + 2, so block k completes at a fixed offset from the
+first position of block k + 2, and a block completes every 2,290 cycles. With data-dependent build
+times, that offset would vary from block to block, and two completions could fall more than 2,300
+cycles apart with the same average.
 
 Final-build admission
 ~~~~~~~~~~~~~~~~~~~~~
@@ -242,55 +283,72 @@ grows with the stall.
 Timeline of one block
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the steady state for a full block k with full-rate input and both outputs ready.
-Cycles count from the acceptance of block k's first position. F_dp, L_dt, T_0, L_fs and L_co are
-further latencies of the RTL.
+The table gives the steady state for a full block k with full-rate input and both outputs ready,
+as recorded in bench run workload. Cycles count from the cycle in which block k's first position
+is accepted.
 
-==============================================  ================================================
-Event                                           Cycle
-==============================================  ================================================
-First position accepted                         0
-Last position accepted                          2,047
-Cost build starts                               2,048 + L_gc
-Cost build ends                                 2,048 + L_gc + C
-DP walk reads position 2,047                    2,048 + L_gc + C + L_cd
-DP walk reads position 0                        4,095 + L_gc + C + L_cd
-Block k + 2 may start                           4,096 + L_gc + C + L_cd + L_pg, at most 4,580
-DP walk done (F_dp after the read of            4,095 + L_gc + C + L_cd + F_dp
-position 0)
-Traceback starts (L_dt after the walk)          4,095 + L_gc + C + L_cd + F_dp + L_dt
-Token of position p transferred (T_0 after      4,095 + L_gc + C + L_cd + F_dp + L_dt + T_0 + p
-the traceback starts)
-End-of-block token transferred                  6,143 + L_gc + C + L_cd + F_dp + L_dt + T_0
-Cost build of block k + 2 ends                  6,628 + L_gc + C
-Final build starts (L_fs after that)            6,628 + L_gc + C + L_fs
-Last code-length beat transferred (L_co after   7,088 + L_gc + C + L_fs + L_co
-``final_done``)
-==============================================  ================================================
+.. list-table::
+   :header-rows: 1
 
-When traceback k ends, greedy pass k + 2 has accepted about 1,563 + C positions plus the
-latencies, which is at least 1,588 for any C of 25 or more, or it has already ended. The final build
-of block k therefore always waits for the cost build of block k + 2. It is admitted when that cost
-build ends, because pass k + 3 has then accepted only about C + L_gc - 242 positions. The final
-build then copies final histogram half b while traceback k + 1 counts into the other half, which
-holds traceback k + 1 for at least 64 cycles.
+   * - Event
+     - Cycle
+   * - First position accepted
+     - 0
+   * - Last position accepted
+     - 2,047
+   * - ``greedy_done``
+     - 2,053
+   * - Cost build starts, greedy histogram copied (``cost_copied``)
+     - 2,055, 2,122
+   * - Cost build ends
+     - 2,455
+   * - DP walk starts, reads position 2,047
+     - 2,457, 2,458
+   * - DP walk reads position 0
+     - 4,505
+   * - First position of block k + 2 accepted (4,508 at the earliest)
+     - 4,580
+   * - DP walk done
+     - 4,514
+   * - Traceback starts, first token transferred
+     - 4,516, 4,522
+   * - Traceback held while final build k - 1 copies the other final histogram half
+     - 4,748 to 4,815
+   * - End-of-block token transferred, ``tr_done``
+     - 6,637, 6,638
+   * - Cost build of block k + 2 ends
+     - 7,035
+   * - Final build starts
+     - 7,037
+   * - Last code-length beat transferred, block complete
+     - 7,497
+
+A traceback takes n + 7 cycles (2,055 for a full block) with ``tok_ready`` high, and here 2,122,
+because the final build of block k - 1 holds it for 67 cycles. When traceback k ends, greedy pass
+k + 2 has ended and cost build k + 2 has started, so final build k waits for the builder. It is
+admitted when that cost build ends, because pass k + 3 has then accepted only about 166 positions.
+The final build then copies final histogram half b while traceback k + 1 counts into the other
+half, which holds traceback k + 1 for the copy.
 
 Receiver token bound
 ~~~~~~~~~~~~~~~~~~~~
 
-The tokens of block k + 1 start before the code lengths of block k. In steady state the
-first token of block k + 1 is transferred S cycles after that of block k, and the last code-length
-beat of block k follows at the time given in the timeline. With at most one token a cycle, the
-number of tokens of block k + 1 transferred up to and including that beat is at most::
+The tokens of block k + 1 start before the code lengths of block k. The first token of block k + 1
+is transferred S + 4,522 cycles after block k's first position is accepted, and the last
+code-length beat of block k at 2S + 2,917 (from the timeline, with C cancelling out of the
+difference). The tokens of block k + 1 therefore have a window of
 
-    B_ss = (S - N) + 460 + 2 + L_fs + L_co - (L_cd + F_dp + L_dt + T_0) - H
-         = 704 + L_fs + L_co - (L_cd + F_dp + L_dt + T_0) - H
+    2S + 2,917 - (S + 4,522) + 1 = S - 1,604 = 686 cycles
 
-where H, the token slots lost while the final build's copy holds traceback k + 1, is at least 62
-(the 64-cycle copy less the two words that the token output stage can still deliver). C and L_gc
-cancel. The Interface chapter states the bound as B = 900, which holds for any RTL with
-L_fs + L_co <= 196 even without counting H. A receiver may stop taking tokens after B, and the
-design then only slows down, because no final build waits for the next block's tokens.
+up to and including that beat. With at most one token a cycle, less H = 67 cycles in which final
+build k's copy holds traceback k + 1, at most 686 - 67 = 619 tokens of block k + 1 precede the last
+code-length beat of block k. The bound is reached when block k + 1 is all literals, and bench run
+workload measured 619 (figure ``tokens_ahead``). The Interface chapter states the bound as B = 900,
+which leaves 281 tokens of margin for later changes to the latencies. A receiver may stop taking
+tokens after B, and the design then only slows down, because no final build waits for the next
+block's tokens. With a receiver that holds ``tok_ready`` low after each end-of-block token until
+that block's code lengths arrive, the longest interval between completions is 2,512 cycles (bench
+run hold, figure ``hold_block_cycles``).
 
 Stalls
 ~~~~~~
@@ -298,7 +356,9 @@ Stalls
 An input stall delays the greedy pass and everything behind it. A stall of ``tok_ready`` slows the
 traceback, and DP walk k + 2 then waits for the choice bank. A stall of ``clen_ready`` lengthens the
 final build, and the next cost build then waits for the builder. In each case the block period grows
-with the stall, and no data are lost.
+with the stall, and no data are lost. A source that raises ``cand_valid`` 1 to 20 cycles after
+``cand_ready`` rises stretches the longest interval between completions to 2,294 cycles (bench run
+latency).
 
 Memories
 --------
@@ -306,9 +366,9 @@ Memories
 =====================  ============================  =========  ===================================
 Memory                 Macro                         Count      Use
 =====================  ============================  =========  ===================================
-Candidate banks 0, 1   ``fakeram7_2048x39``          2 x 4      one word per position, by parity
+Candidate banks 0, 1   ``fakeram7_2048x39``          2 x 3      one word per position, by parity
 Choice banks 0, 1      ``fakeram7_2048x39``          2 x 1      one choice per position, by parity
-Windows                ``fakeregfile_128x64``        6          recent costs, one copy per candidate
+Windows                ``fakeregfile_128x64``        4          recent costs, one copy per candidate
 Greedy histogram       ``fakeregfile_128x64``        1          greedy counts, two halves
 Final histogram        ``fakeregfile_128x64``        1          traceback counts, two halves
 Builder work memories  ``fakeram_256x64``            2          histogram copy and node queue
@@ -322,8 +382,8 @@ design never relies on one.
 Candidate banks
 ~~~~~~~~~~~~~~~
 
-A bank word has ``CAND_BITS`` = 8 + 24 x ``NUM_CAND`` bits (152 for six candidates) and is spread
-over ceil(``CAND_BITS`` / 39) macros (4 for six candidates). Bits 7 to 0 hold the literal, and bits
+A bank word has ``CAND_BITS`` = 8 + 24 x ``NUM_CAND`` bits (104 for four candidates) and is spread
+over ceil(``CAND_BITS`` / 39) macros (3 for four candidates, 117 bits). Bits 7 to 0 hold the literal, and bits
 8 + 24i + 23 to 8 + 24i hold candidate i after shortening, as valid bit, length minus 3 and distance
 minus 1, in the order of the input word. Bits above ``CAND_BITS`` are written as zero. Macro m of a
 bank stores bits 39m + 38 to 39m. The address is the position index. The greedy pass writes
@@ -351,7 +411,9 @@ macro's data are never used for a word written in the same cycle.
 
 A build starts by copying its half. The histogram raises ``cnt_hold``, waits until its counting
 pipeline is empty, then reads the 64 words of the half in order, one a cycle, and writes the cleared
-word into each as it is read. ``cnt_hold`` falls in the cycle after the last word. The macro has one
+word into each as it is read. The first word arrives 2 cycles after ``copy_start``, or up to 4 with
+a count in flight, and ``copy_done`` follows ``copy_start`` by 65 to 67 cycles. ``cnt_hold`` falls
+in the cycle after the last word. The macro has one
 read port, so no count is accepted during a copy. After a core reset both histograms are cleared in
 128 cycles, and ``cand_ready`` stays low until that is done.
 
@@ -366,12 +428,11 @@ Copy i is read only for candidate i.
 Builder work memories
 ~~~~~~~~~~~~~~~~~~~~~
 
-Work memory 0 serves the literal/length tree and work memory 1 the distance tree. Words 0 to 63
-hold the copy of the histogram half (memory 0 takes words 0 to 57, memory 1 words 58 to 63 at
-addresses 0 to 5), in the histogram's word format. Words 64 to 255 hold the queue of internal
-nodes, four nodes to a word, node j of a word in bits 16j + 15 to 16j. A node holds its weight in
-bits 11 to 0 and its number of internal children (0 to 2) in bits 13 to 12, and bits 15 and 14
-are zero. The 285 internal nodes of a literal/length tree take 72 words.
+Work memory 0 (``u_work0``) holds the copy of the histogram half in words 0 to 63, in the
+histogram's word format, and the literal/length tree's table of internal children from word 128.
+Work memory 1 (``u_work1``) holds the queue of internal nodes of the literal/length tree from word
+0 and the distance tree's table of internal children from word 128. In a final build it also takes
+the 20 packed code-length beats in words 0 to 19, once the queue is no longer read.
 
 Cost banks
 ~~~~~~~~~~
@@ -386,79 +447,122 @@ the bank.
 Huffman builder
 ---------------
 
-The builder serves the cost builds and the final builds, one at a time. Each build works from its
-copy of the histogram and builds the literal/length tree in work memory 0 while it builds the
-distance tree in work memory 1. The literal/length tree sets the schedule.
+The builder serves the cost builds and the final builds, one at a time. A build runs the
+following steps in order (``step_q`` in ``lzp_huff``).
 
-=======================================================================================  ========
-Step                                                                                     Cycles
-=======================================================================================  ========
-Copy and clear the histogram half, five counters a cycle. Form a table of how many       64
-symbols have each count from 1 to 63, and insert the at most 32 symbols with larger
-counts into a sorted list
-Merge, taking leaves from the count table and the sorted list in order and internal      160
-nodes from the queue in the work memory, two merges a cycle. Each new node records how
-many of its children are internal
-Count internal nodes by depth from the root down, one level at a time. A level's         90
-internal children are the next level, and c(d) is twice the internal nodes at depth
-d - 1 less those at depth d
-Read the copy, rank five symbols a cycle, and write their lengths to the cost bank or    64
-pack them into beats
-Control and pipeline                                                                     40
-Total                                                                                    418
-=======================================================================================  ========
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - Copy
+     - copy and clear the histogram half, five counters a cycle, into work memory 0. Form a table of
+       how many symbols have each count from 1 to 63, and a sorted list of the symbols with larger
+       counts (``lzp_huff_leaves``). The 30 distance counts are held and ranked in flops
+       (``lzp_huff_dist``)
+   * - Literal/length merge
+     - merge leaves from the count table and the sorted list with internal nodes from the queue,
+       two merges a cycle (``lzp_huff_merge``). Each new node records how many of its children are
+       internal
+   * - Overlap
+     - merge the distance tree while the literal/length tree is counted by depth
+   * - Distance depth
+     - count the distance tree by depth (``lzp_huff_depth`` serves both trees)
+   * - Scan
+     - read the copy, rank five symbols a cycle, and write their lengths to the cost bank or pack
+       them into beats
+   * - Hold
+     - wait for the build's fixed end
+   * - Burst
+     - final build only: send the 20 beats in the last 22 cycles of the build
 
 Merging makes internal nodes in order of non-decreasing weight, and their depths are then
 non-increasing in the order they are made, so the levels are contiguous runs of the queue read from
-its end. A symbol's rank is the number of used symbols with a smaller count plus the number with
+its end. The number of leaves at depth d is twice the internal nodes at depth d - 1 less those at
+depth d. A symbol's rank is the number of used symbols with a smaller count plus the number with
 the same count and a smaller symbol number.
 
-Each build then waits until its fixed end. A cost build pulses ``cost_done`` exactly C cycles after
-``cost_start``, with C = ``COST_BUILD_CYCLES`` at most 440. A final build hands its last beat to
-the output stage exactly 460 cycles after ``final_start`` when ``clen_ready`` stays high, and
-later by the cycles that ``clen_ready`` is low. The builder asserts that every step ends within
-its build's fixed duration.
+A cost build pulses ``cost_done`` exactly C = 400 cycles after ``cost_start``. A final build hands
+its last beat to the output stage exactly 460 cycles after ``final_start`` when ``clen_ready`` stays
+high, and later by the cycles in which ``clen_ready`` is low or the block's end-of-block token is
+still waiting at the port. The builder asserts that every step ends within its build's fixed
+duration (messages ``lzp_huff: cost build over 400 cycles`` and ``lzp_huff: final build late for its
+code-length stream``), and every bench run passes with these checks.
 
 DP engine
 ---------
 
-The walk reads one position a cycle through the following pipeline.
+The walk reads one position a cycle through the following pipeline. Cycle t is the cycle in which
+the read of position p is issued (``cr_en``), one cycle after ``dp_start`` for the first position.
 
-======  =========================================================================================
-Stage   Work
-======  =========================================================================================
-D1      read candidate bank b at position p
-D2      register the read data at the strip
-D3      register near the compare, drop candidates with p + L > n, flag candidates with
-        p + L = n, form the length and distance symbols and extra bits
-D4      cost-table lookups and the match cost of each candidate, window read issued for
-        candidates of length 9 or more
-E1      for each candidate, cost[p + L] from the bypass (lengths 3 to 8), from the window
-        (lengths 9 and more) or zero (flagged), plus the match cost
-E2      minimum over the candidates, a tree of ``NUM_CAND`` - 1 ``lzp_min_node`` instances
-E3      cost[p + 1] plus the literal's cost against the best candidate, register cost[p] and
-        the choice
-======  =========================================================================================
+.. list-table::
+   :header-rows: 1
 
-The choice of position p is written to choice bank b in the cycle after E3.
+   * - Cycle
+     - Stage
+     - Work
+   * - t
+     - D1
+     - read of candidate bank b at position p issued
+   * - t + 1
+     - D2
+     - macro read, data registered at the strip (``lzp_cand_store``)
+   * - t + 2
+     - 
+     - data carried from the strip and registered near the compare (``d3_data``)
+   * - t + 3
+     - D3
+     - drop candidates with p + L > n, flag candidates with p + L = n, form the length and distance
+       symbols and extra bits
+   * - t + 4
+     - D4
+     - cost-table lookups and the match cost of each candidate, window read issued for candidates
+       of length 9 or more
+   * - t + 5
+     - E1
+     - for each candidate, cost[p + L] from the bypass (lengths 3 to 8), from the window (lengths 9
+       and more) or zero (flagged), plus the match cost
+   * - t + 6
+     - E2
+     - first level of the minimum, two ``lzp_min_node`` instances
+       (``g_min[0].u_min``, ``g_min[1].u_min``), each on two adjacent candidates with the lower
+       index on side a
+   * - t + 7
+     - E3
+     - last node of the minimum (``u_min_root``), and cost[p + 1] plus the literal's cost compared
+       against both inputs of that node (``u_literal_a``, ``u_literal_b``). Register cost[p] and
+       the choice
+   * - t + 8
+     -
+     - choice written to choice bank b (``ch_en``), cost[p] written to every window
+   * - t + 9
+     -
+     - ``dp_done`` after position 0
+
+The literal is taken when it costs no more than either input of the root node, which is the same
+as one compare against the better of the two, so E3 gives the result of the rule in the Function
+section. The root node sits in E3 beside the literal compares because E2 had only 61 ps of setup
+slack with all three levels of the minimum in it. The walk of an n-position block takes n + 9
+cycles from the first read to ``dp_done`` plus one from ``dp_start``.
 
 Loops
 ~~~~~
 
-cost[p] closes in one cycle through E3, because cost[p + 1] is E3's own register. A three-byte
-match at p needs cost[p + 3], which E3 registered in the cycle before p reaches E1. The loop from a
-registered cost through the E1 add, the E2 minimum and the E3 compare back to the register is
-therefore three cycles.
+cost[p] closes in one cycle through E3, because cost[p + 1] is E3's own register
+(``cost_history[0]``). The literal add and its two compares run in parallel with the root node,
+so the root compare is not in this loop. A three-byte match at p needs cost[p + 3], which E3
+registered in the cycle before p reaches E1. The loop from a registered cost through the E1 add,
+the E2 nodes and the E3 root node and multiplexer back to the register is therefore three cycles.
 
 Bypass and window
 ~~~~~~~~~~~~~~~~~
 
 The bypass holds the last six registered costs, cost[p + 3] to cost[p + 8] for the position p in
 E1, and serves candidates of lengths 3 to 8. The window serves lengths of 9 and more. When p is in
-D4 and issues a window read, the cost being written to the windows is cost[p + 4] or cost[p + 5],
-depending on where the read address is registered. A length of 9 or more reads cost[p + L] with
-p + L at least four positions above the written one, so it always lies in a different word. Lengths
-6 to 8 could fall in the written word, which is why the bypass serves them. An assertion in
+D4 and issues a window read, the cost being written to the windows is cost[p + 4]. A length of 9
+or more reads cost[p + L] with p + L at least five positions above the written one, so it always
+lies in a different word. Lengths 5 to 7 could fall in the written word, which is why the bypass
+serves lengths 3 to 8. An assertion in
 ``lzp_dp`` checks that no window read addresses the word written in the same cycle. A cost is
 available in the window from the second cycle after it is registered, and cost[p + 9] was
 registered six cycles before p reaches D4. The window depth of 512 exceeds the longest match of
@@ -491,10 +595,16 @@ acknowledge falls when the core side sees the request low.
 
 The held copy has no reset, so a round in flight at either reset still delivers a whole word.
 Bits that crossed separately could resolve a cycle apart and give a block a combination that was
-never written, which the single load prevents. Each half of a round takes at most 4 ``clk`` plus
-4 ``pclk`` periods. A value written while a round is in flight waits for that round to finish and
-then needs one more half round, so it reaches the core copy within 12 ``pclk`` periods of the
-write, the bound stated in the Interface chapter.
+never written, which the single load prevents.
+
+The write is registered in the cycle after the edge that completes the access, the request rises
+at the next ``pclk`` edge, and the core loads its copy after two ``clk`` synchronizer stages and
+one load cycle. With no round in flight, a write reaches the core copy within 1 ``pclk`` plus 4
+``clk`` periods of the edge that completes it. A write during a round waits for the acknowledge to
+return and fall, and the largest delay measured in the unit testbench of the register file and
+crossing (``tests/unit/lzp_apb_tb.sv``) is 5 ``pclk`` plus 4 ``clk`` periods, 55 ns. The stated bound
+is 7 ``pclk`` plus 5 ``clk`` periods (76.25 ns), which allows one more resolution cycle at each
+synchronizer that the path crosses.
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -505,8 +615,10 @@ The idle flag and the block count cross from the core to the APB domain by a fou
 The APB side loads STATUS.IDLE and BLOCKS from the held copy when it sees the request. A round takes
 at most 8 ``pclk`` plus 8 ``clk`` periods. A change in the core waits at most one round for the
 next sample and half a round for its delivery, so the registers follow the core within 16 ``pclk``
-periods, read delay included. The core's synchronized reset crosses through its own ``lzp_sync2`` to STATUS.RESET. While
-that bit is set, the APB side holds IDLE and BLOCKS at 0.
+periods, read delay included. The core's synchronized reset crosses through its own ``lzp_sync2``
+to STATUS.RESET. While that bit is set, BLOCKS reads 0 and IDLE reads 0, so that a core in reset
+never looks idle. After an APB reset alone, IDLE reads 1 and BLOCKS 0 until the first round
+delivers the core's values.
 
 Resets
 ------
@@ -530,7 +642,7 @@ Schedule, counters   cleared, block parity restarts at 0                  unaffe
 Histograms           cleared in 128 cycles after the reset ends           unaffected
 Core copy of CTRL    0 until the handshake runs after the reset           kept until the cleared CTRL arrives
 CTRL                 kept                                                 cleared, then sent to the core
-STATUS, BLOCKS       RESET reads 1, IDLE and BLOCKS read 0                IDLE and BLOCKS read 0 until the first
+STATUS, BLOCKS       RESET reads 1, IDLE and BLOCKS read 0                IDLE reads 1 and BLOCKS 0 until the first
                                                                           status round after the reset
 APB port             works normally                                       ``pready`` low during the reset
 ===================  ===================================================  ==========================================
@@ -578,12 +690,14 @@ In E2 the best candidate is the eligible candidate with the least m(i), then the
 then the lowest index. In E3 the literal is taken only when its step costs strictly less than the
 best candidate's.
 
-The base minimum is a tree of ``lzp_min_node`` instances, each with a tie-break input
-``tie_take_a`` that its a-side (lower indices) wins on equal cost. The base ties it to 1. ECO 1
-drives it from a comparison of the two lengths (a wins when its length is at least b's) and
-reverses the compare in E3, about 110 cells against the limit of 150. The instances are kept
-through synthesis, and E2 and E3 keep at least 120 ps of setup slack at the slow corner. REVISION
-reads 1.
+The base minimum is a tree of ``lzp_min_node`` instances (``g_min[0].u_min``, ``g_min[1].u_min``
+and ``u_min_root`` in ``u_dp``), each with a tie-break input ``tie_take_a`` that its a-side (lower
+indices) wins on equal cost. The base ties it to 1. ECO 1 drives it from a comparison of the two
+lengths (a wins when its length is at least b's), and ties ``tie_take_a`` of ``u_literal_a`` and
+``u_literal_b`` to 0, so that the literal wins only when it is strictly cheaper than both inputs of
+the root. The plan estimated about 110 cells for the five nodes of a six-way minimum, against the
+limit of 150. The patch has not been made yet. The instances are kept through synthesis, and E2
+and E3 must keep at least 120 ps of setup slack at the slow corner. REVISION reads 1.
 
 ECO 2, far length-3 rule
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,15 +707,41 @@ length after shortening is 3 and whose distance is over 4,096 (distance minus 1 
 The rule sits in ``lzp_input`` after shortening, so one copy serves both passes. ECO 2 adds one
 flop to each word that carries CTRL: the register bit, the held copy of the crossing, the core
 copy and the block's copy taken with its first position. All are ordinary scan flops that join
-existing clock leaves and chains. The patch adds about 50 cells. REVISION reads 2, and ECO 2
+existing clock leaves and chains. The plan estimated the patch at about 50 cells, and it has not been
+made yet. REVISION reads 2, and ECO 2
 includes ECO 1.
 
 Sizing parameter
 ----------------
 
-``NUM_CAND`` is the number of candidates per position. It starts at 6, and any value from 4 to 6
-is supported. It sets the number of
-window copies (``NUM_CAND``), the candidate-bank macros per bank (3 for 4 candidates, 4 for 5 or 6),
-the match-cost datapaths and the minimum tree. The input word keeps six candidate fields, and
-fields above ``NUM_CAND`` are ignored. Throughput does not depend on it. Its value is fixed at the
-first synthesis, within 4 to 6, to bring the design nearest 47,000 standard cells.
+``NUM_CAND`` is the number of candidates per position, and any value from 4 to 6 is supported. It
+sets the number of window copies (``NUM_CAND``), the candidate-bank macros per bank (3 for 4
+candidates, 4 for 5 or 6), the match-cost datapaths and the minimum tree. The input word keeps six
+candidate fields, and fields at and above ``NUM_CAND`` are ignored. Throughput does not depend on
+it.
+
+The design is built with ``NUM_CAND`` = 4, the setting that comes nearest to 47,000 standard
+cells after synthesis at the slow corner (runs/num_cand.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CAND``
+     - Cells
+     - Cell area (um²)
+     - Macros
+   * - 6
+     - 49,981
+     - 6,714.4
+     - 20
+   * - 5
+     - 48,065
+     - 6,520.1
+     - 20
+   * - 4
+     - 47,522
+     - 6,408.5
+     - 16
+
+The count changes little with the setting, because the Huffman builder (about 26,000 cells) and
+the cost tables (about 10,000) do not depend on it.
