@@ -350,14 +350,22 @@ module lzp_huff
         bound_ll_q[index] <= index == 0 ? ll_used : 9'd0;
       end
     end else if (bound_we && !depth_dist) begin
-      bound_ll_q[bound_index] <= bound_value;
+      for (int index = 0; index < 15; index++) begin
+        if (bound_index == 4'(index)) begin
+          bound_ll_q[index] <= bound_value;
+        end
+      end
     end
     if (step_begin_q && step_q == STEP_DEPTH_DIST) begin
       for (int index = 0; index < 15; index++) begin
         bound_dist_q[index] <= index == 0 ? dist_used[4:0] : 5'd0;
       end
     end else if (bound_we && depth_dist) begin
-      bound_dist_q[bound_index] <= bound_value[4:0];
+      for (int index = 0; index < 15; index++) begin
+        if (bound_index == 4'(index)) begin
+          bound_dist_q[index] <= bound_value[4:0];
+        end
+      end
     end
   end
 
@@ -517,8 +525,10 @@ module lzp_huff
     lanes = lengths_word_q == 6'(LL_WORDS - 1) ? 3'd1 : 3'd5;
     pack_merged = pack_q;
     for (int lane = 0; lane < 5; lane++) begin
-      if (3'(lane) < lanes) begin
-        pack_merged[4 * (int'(pack_fill_q) + lane) +: 4] = lengths_q[4 * lane +: 4];
+      for (int nibble = lane; nibble < 20; nibble++) begin
+        if (3'(lane) < lanes && {1'b0, pack_fill_q} == 6'(nibble - lane)) begin
+          pack_merged[4 * nibble +: 4] = lengths_q[4 * lane +: 4];
+        end
       end
     end
     pack_total = pack_fill_q + 5'(lanes);

@@ -32,7 +32,14 @@ module lzp_huff_depth (
   logic [8:0] leaves_above_q;
   logic [8:0] leaves_q;
 
-  assign next_start = child_rdata[9 * lane_q +: 9];
+  always_comb begin
+    next_start = child_rdata[8:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_q == 2'(lane)) begin
+        next_start = child_rdata[9 * lane +: 9];
+      end
+    end
+  end
   assign level_nodes = level_start_q - next_start;
 
   // read address straight from the read data, one level a cycle

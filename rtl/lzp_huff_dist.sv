@@ -41,9 +41,9 @@ module lzp_huff_dist
   end
 
   always_ff @(posedge clk) begin
-    if (load_valid) begin
-      for (int lane = 0; lane < 5; lane++) begin
-        count_q[5 * load_word + 3'(lane)] <= load_counts[12 * lane +: COUNT_BITS];
+    for (int symbol = 0; symbol < DIST_SYMBOLS; symbol++) begin
+      if (load_valid && load_word == 3'(symbol / 5)) begin
+        count_q[symbol] <= load_counts[12 * (symbol % 5) +: COUNT_BITS];
       end
     end
   end
@@ -53,8 +53,10 @@ module lzp_huff_dist
       used_q <= '0;
       used_count_q <= 5'd0;
     end else if (load_valid) begin
-      for (int lane = 0; lane < 5; lane++) begin
-        used_q[5 * load_word + 3'(lane)] <= load_counts[12 * lane +: 12] != 12'd0;
+      for (int symbol = 0; symbol < DIST_SYMBOLS; symbol++) begin
+        if (load_word == 3'(symbol / 5)) begin
+          used_q[symbol] <= load_counts[12 * (symbol % 5) +: 12] != 12'd0;
+        end
       end
       used_count_q <= used_count_q + 5'(word_used);
     end
@@ -90,11 +92,25 @@ module lzp_huff_dist
     end
   end
 
+  logic [COUNT_BITS-1:0] broadcast_count;
+  logic                  broadcast_used;
+
+  always_comb begin
+    broadcast_count = '0;
+    broadcast_used = 1'b0;
+    for (int symbol = 0; symbol < DIST_SYMBOLS; symbol++) begin
+      if (broadcast_q == 5'(symbol)) begin
+        broadcast_count = count_q[symbol];
+        broadcast_used = used_q[symbol];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ranking_q) begin
-      key_q <= count_q[broadcast_q];
+      key_q <= broadcast_count;
       key_symbol_q <= broadcast_q;
-      key_used_q <= used_q[broadcast_q];
+      key_used_q <= broadcast_used;
     end
   end
 
@@ -147,7 +163,12 @@ module lzp_huff_dist
   always_ff @(posedge clk) begin
     if (scan_valid) begin
       for (int lane = 0; lane < 5; lane++) begin
-        scan_rank[5 * lane +: 5] <= rank_q[5 * scan_word + 3'(lane)];
+        scan_rank[5 * lane +: 5] <= '0;
+      end
+      for (int symbol = 0; symbol < DIST_SYMBOLS; symbol++) begin
+        if (scan_word == 3'(symbol / 5)) begin
+          scan_rank[5 * (symbol % 5) +: 5] <= rank_q[symbol];
+        end
       end
     end
   end

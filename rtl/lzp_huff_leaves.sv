@@ -104,6 +104,31 @@ module lzp_huff_leaves #(
     end
   end
 
+  logic [ENTRY_BITS-1:0] next_left;
+
+  always_comb begin
+    next_left = '0;
+    for (int value = 1; value <= SMALL_MAX; value++) begin
+      if (next_count == value[5:0]) begin
+        next_left = table_q[value];
+      end
+    end
+  end
+
+  // count table entry of each lane
+  logic [ENTRY_BITS-1:0] lane_base [5];
+
+  always_comb begin
+    for (int lane = 0; lane < 5; lane++) begin
+      lane_base[lane] = '0;
+      for (int value = 1; value <= SMALL_MAX; value++) begin
+        if (lane_count[lane][5:0] == value[5:0]) begin
+          lane_base[lane] = table_q[value];
+        end
+      end
+    end
+  end
+
   logic [ENTRY_BITS-1:0] left_after;
   logic [ENTRY_BITS-1:0] emitted_after;
   logic                  run_end;
@@ -123,7 +148,11 @@ module lzp_huff_leaves #(
         table_q[value] <= table_q[value] + ENTRY_BITS'(table_hits[value]);
       end
     end else if (run_end && next_found) begin
-      table_q[next_count] <= emitted_after;
+      for (int value = 1; value <= SMALL_MAX; value++) begin
+        if (next_count == value[5:0]) begin
+          table_q[value] <= emitted_after;
+        end
+      end
     end
   end
 
@@ -231,7 +260,7 @@ module lzp_huff_leaves #(
           if (left_after == '0) begin
             if (next_found) begin
               run_count_q <= next_count;
-              run_left_q <= table_q[next_count];
+              run_left_q <= next_left;
             end else if (large_total_q != '0) begin
               runs_state_q <= RUNS_LARGE;
             end else begin
@@ -279,7 +308,7 @@ module lzp_huff_leaves #(
           scan_rank[ENTRY_BITS * lane +: ENTRY_BITS] <= small_total_q
             + ENTRY_BITS'(large_rank_q[SLOT_BITS'(large_scan_q + (SLOT_BITS + 1)'(large_before[lane]))]);
         end else if (lane_small[lane]) begin
-          scan_rank[ENTRY_BITS * lane +: ENTRY_BITS] <= table_q[lane_count[lane][5:0]] + ENTRY_BITS'(same_before[lane]);
+          scan_rank[ENTRY_BITS * lane +: ENTRY_BITS] <= lane_base[lane] + ENTRY_BITS'(same_before[lane]);
         end else begin
           scan_rank[ENTRY_BITS * lane +: ENTRY_BITS] <= '0;
         end

@@ -279,10 +279,17 @@ module lzp_huff_merge (
   assign run_take = refill;
 
   logic [3:0] fill_next [5];
+  logic [3:0] fill_next_taken;
 
   always_comb begin
     for (int taken = 0; taken < 5; taken++) begin
       fill_next[taken] = leaf_fill_q + 4'(refill) - 4'(taken);
+    end
+    fill_next_taken = fill_next[0];
+    for (int taken = 1; taken < 5; taken++) begin
+      if (leaves_taken == 3'(taken)) begin
+        fill_next_taken = fill_next[taken];
+      end
     end
   end
 
@@ -290,16 +297,17 @@ module lzp_huff_merge (
     if (!rst_n || start) begin
       leaf_fill_q <= 4'd0;
     end else begin
-      leaf_fill_q <= fill_next[leaves_taken];
+      leaf_fill_q <= fill_next_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < LEAF_SLOTS; slot++) begin
-      if (4'(slot) + 4'(leaves_taken) < leaf_fill_q && slot + int'(leaves_taken) < LEAF_SLOTS) begin
-        leaf_q[slot] <= leaf_q[slot + int'(leaves_taken)];
-      end else begin
-        leaf_q[slot] <= run_weight;
+      leaf_q[slot] <= run_weight;
+      for (int taken = 0; slot + taken < LEAF_SLOTS; taken++) begin
+        if (leaves_taken == 3'(taken) && 4'(slot + taken) < leaf_fill_q) begin
+          leaf_q[slot] <= leaf_q[slot + taken];
+        end
       end
     end
   end
@@ -311,6 +319,11 @@ module lzp_huff_merge (
   logic [2:0] head_lane_next [5];
   logic [4:0] head_wrap;
   logic [3:0] tail_lane_sum;
+  logic [8:0] head_next_taken;
+  logic [8:0] length_next_taken;
+  logic [5:0] head_word_next_taken;
+  logic [2:0] head_lane_next_taken;
+  logic       head_wrap_taken;
 
   always_comb begin
     for (int taken = 0; taken < 5; taken++) begin
@@ -321,6 +334,20 @@ module lzp_huff_merge (
       length_next[taken] = queue_length_q + 9'(nodes_made) - 9'(taken);
       head_word_next[taken] = head_word_q + {5'd0, head_wrap[taken]};
       head_lane_next[taken] = head_wrap[taken] ? 3'(lane_sum - 4'd5) : lane_sum[2:0];
+    end
+    head_next_taken = head_next[0];
+    length_next_taken = length_next[0];
+    head_word_next_taken = head_word_next[0];
+    head_lane_next_taken = head_lane_next[0];
+    head_wrap_taken = head_wrap[0];
+    for (int taken = 1; taken < 5; taken++) begin
+      if (inner_taken == 3'(taken)) begin
+        head_next_taken = head_next[taken];
+        length_next_taken = length_next[taken];
+        head_word_next_taken = head_word_next[taken];
+        head_lane_next_taken = head_lane_next[taken];
+        head_wrap_taken = head_wrap[taken];
+      end
     end
   end
 
@@ -341,15 +368,15 @@ module lzp_huff_merge (
       tail_lane_q <= 3'd0;
       queue_length_q <= 9'd0;
     end else begin
-      queue_length_q <= length_next[inner_taken];
-      head_q <= head_next[inner_taken];
-      head_word_q <= head_word_next[inner_taken];
-      head_lane_q <= head_lane_next[inner_taken];
+      queue_length_q <= length_next_taken;
+      head_q <= head_next_taken;
+      head_word_q <= head_word_next_taken;
+      head_lane_q <= head_lane_next_taken;
       for (int k = 0; k < 4; k++) begin
         head_recent_q[k] <= RECENT'({head_recent_q[k], head_recent_q[k]} >> (RECENT - int'(inner_taken)));
       end
       head_lane_onehot_q <= 5'({head_lane_onehot_q, head_lane_onehot_q} >> (5 - int'(inner_taken)));
-      if (head_wrap[inner_taken]) begin
+      if (head_wrap_taken) begin
         head_slot_onehot_q <= {head_slot_onehot_q[2:0], head_slot_onehot_q[3]};
       end
       tail_q <= tail_q + 9'(nodes_made);
@@ -374,12 +401,12 @@ module lzp_huff_merge (
   always_comb begin
     for (int lane = 0; lane < 5; lane++) begin
       completed_word[12 * lane +: 12] = tail_buffer_q[lane];
-    end
-    if (do_a) begin
-      completed_word[12 * tail_lane_q +: 12] = a_sum[11:0];
-    end
-    if (do_b && tail_lane_q != 3'd4) begin
-      completed_word[12 * b_lane +: 12] = b_sum[11:0];
+      if (do_a && tail_lane_q == 3'(lane)) begin
+        completed_word[12 * lane +: 12] = a_sum[11:0];
+      end
+      if (do_b && tail_lane_q != 3'd4 && b_lane == 3'(lane)) begin
+        completed_word[12 * lane +: 12] = b_sum[11:0];
+      end
     end
     word_complete = (do_a && tail_lane_q == 3'd4) || (do_b && tail_lane_q == 3'd3);
   end
@@ -387,11 +414,17 @@ module lzp_huff_merge (
   always_ff @(posedge clk) begin
     if (do_a) begin
       recent_q[tail_q[3:0]] <= a_sum[11:0];
-      tail_buffer_q[tail_lane_q] <= a_sum[11:0];
     end
     if (do_b) begin
       recent_q[tail_next] <= b_sum[11:0];
-      tail_buffer_q[b_lane] <= b_sum[11:0];
+    end
+    for (int lane = 0; lane < 5; lane++) begin
+      if (do_a && tail_lane_q == 3'(lane)) begin
+        tail_buffer_q[lane] <= a_sum[11:0];
+      end
+      if (do_b && b_lane == 3'(lane)) begin
+        tail_buffer_q[lane] <= b_sum[11:0];
+      end
     end
   end
 
@@ -469,7 +502,9 @@ module lzp_huff_merge (
   logic        child_complete;
   logic [1:0]  child_index_b;
 
+  // sums for every number of internal children, selected once the merges are known
   logic [8:0]  child_next [5];
+  logic [2:0]  children_taken;
 
   always_comb begin
     for (int taken = 0; taken < 5; taken++) begin
@@ -477,17 +512,31 @@ module lzp_huff_merge (
     end
   end
 
-  assign child_a = child_next[3'(a_inner)];
-  assign child_b = child_next[3'(a_inner) + 3'(b_inner)];
+  assign children_taken = 3'(a_inner) + 3'(b_inner);
+
+  always_comb begin
+    child_a = child_next[0];
+    child_b = child_next[0];
+    for (int taken = 1; taken < 5; taken++) begin
+      if (3'(a_inner) == 3'(taken)) begin
+        child_a = child_next[taken];
+      end
+      if (children_taken == 3'(taken)) begin
+        child_b = child_next[taken];
+      end
+    end
+  end
   assign child_index_b = child_index_q[1:0] + 2'd1;
 
   always_comb begin
     child_word_data = child_buffer_q;
-    if (do_a) begin
-      child_word_data[9 * child_index_q[1:0] +: 9] = child_a;
-    end
-    if (do_b && child_index_q[1:0] != 2'd3) begin
-      child_word_data[9 * child_index_b +: 9] = child_b;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (do_a && child_index_q[1:0] == 2'(entry)) begin
+        child_word_data[9 * entry +: 9] = child_a;
+      end
+      if (do_b && child_index_q[1:0] != 2'd3 && child_index_b == 2'(entry)) begin
+        child_word_data[9 * entry +: 9] = child_b;
+      end
     end
     child_complete = (do_a && child_index_q[1:0] == 2'd3) || (do_b && child_index_q[1:0] == 2'd2);
   end

@@ -425,6 +425,7 @@ module lzp_huff_tb;
 
   // a reset in the middle of a build, then a clean build
   task automatic reset_during_build(input bit final_build, input int delay);
+    beats = 0;
     @(negedge clk);
     if (final_build) begin
       final_start = 1'b1;
@@ -671,7 +672,7 @@ module lzp_huff_tb;
 
     report_hold = u_dut.COST_BUILD_CYCLES - 20;
     // resets in each part of a build
-    for (int delay = 0; delay < 470; delay += 23) begin
+    for (int delay = 0; delay < 470; delay += 7) begin
       random_counts(LL_LIMIT, DIST_LIMIT, LL_SYMBOLS, DIST_SYMBOLS);
       reset_during_build(delay % 2 == 1, delay);
       run_build(delay % 2 == 0);
