@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/sim.mk
 -include tools/tools.mk
+-include tools/checks.mk
 -include flow/flow.mk
 
 .PHONY: test ci macro-models model-test unit bench lock signoff clean
