@@ -127,8 +127,9 @@ named below have not been run yet.
 Changes during implementation
 -----------------------------
 
-The following changes to the architecture were made while the RTL was built. They have not had a
-separate review.
+The following changes to the architecture were made while the RTL was built. They were then
+reviewed in the same way, from the requirements and the specification alone, and the findings of
+that review follow below.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,56 @@ separate review.
      - The scheduler counts end-of-block tokens at the port (``eob_sent``) and holds the block's
        beats until its token has left (``beats_allowed``).
      - long_stall, with ``tok_ready`` held low for 1,500 cycles at an end-of-block token.
+
+Review of the changes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 34 23
+
+   * - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - 15. With ``NUM_CAND`` = 4 the block has 16 macros, where the requirements describe 20, and
+       two candidate fields of the input word go unused. The cell count hardly separates the
+       settings.
+     - major
+     - Kept. The sizing rule sets ``NUM_CAND`` by the cell count, and the requirements let the
+       candidate memories and window copies scale with it. The choice is recorded for the
+       block's owner to confirm, with 6 as the alternative (49,981 cells, 20 macros).
+     - runs/num_cand.rst
+   * - 16. The sizing table gave 20 macros for ``NUM_CAND`` = 5, where the count is 19.
+     - minor
+     - Corrected.
+     - runs/num_cand.rst
+   * - 17. The reason given for moving the root to E3 cited three levels in E2, and no E2 or E3
+       slack exists yet for the four-candidate netlist.
+     - minor
+     - E2 and E3 slack is measured on the placed four-candidate design, with the trial ECO 1
+       patch counted.
+     - runs/eco1_trial.rst (not run yet)
+   * - 18. The walk length was given as n + 9 from the first read in one place and n + 8 in others.
+     - minor
+     - n + 8 from the first read, n + 9 from ``dp_start``, as the unit bench measures.
+     - lzp_dp unit bench
+   * - 19. Counting end-of-block tokens from the ``tok_ready`` pin puts a long path from the pin
+       into the scheduler.
+     - minor
+     - The transfer is registered beside the pin (``eob_sent``) and counted a cycle later, which
+       only delays the beats by a cycle.
+     - long_stall, workload
+   * - 20. Held as a comparison of totals, the beat rule would hang when a counter wraps.
+     - minor
+     - The counts are modulo 16 and compared for inequality. A traceback waits for the copy of the
+       final build two blocks back, so at most three end-of-block tokens can be ahead, which an
+       assertion checks.
+     - assertion ``end-of-block tokens more than three blocks ahead of the final builds``
+       (``lzp_sched``), in long_stall and stalls
+   * - 21. With the beats held, a ``tok_ready`` stall also holds the builder during its burst, so
+       the input stalls one block earlier than the stall description said.
+     - minor
+     - Performance only. The description is corrected below the waits table of the
+       specification.
+     - long_stall

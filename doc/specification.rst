@@ -354,7 +354,9 @@ Stalls
 ~~~~~~
 
 An input stall delays the greedy pass and everything behind it. A stall of ``tok_ready`` slows the
-traceback, and DP walk k + 2 then waits for the choice bank. A stall of ``clen_ready`` lengthens the
+traceback, and DP walk k + 2 then waits for the choice bank. Since a block's code-length beats wait
+for its end-of-block token, a ``tok_ready`` stall at that token also holds the final build in its
+beat burst, and the next cost build waits for the builder. A stall of ``clen_ready`` lengthens the
 final build, and the next cost build then waits for the builder. In each case the block period grows
 with the stall, and no data are lost. A source that raises ``cand_valid`` 1 to 20 cycles after
 ``cand_ready`` rises stretches the longest interval between completions to 2,294 cycles (bench run
@@ -542,8 +544,8 @@ the read of position p is issued (``cr_en``), one cycle after ``dp_start`` for t
 The literal is taken when it costs no more than either input of the root node, which is the same
 as one compare against the better of the two, so E3 gives the result of the rule in the Function
 section. The root node sits in E3 beside the literal compares because E2 had only 61 ps of setup
-slack with all three levels of the minimum in it. The walk of an n-position block takes n + 9
-cycles from the first read to ``dp_done`` plus one from ``dp_start``.
+slack with the six-candidate tree of three levels in it. The walk of an n-position block takes
+n + 8 cycles from the first read to ``dp_done``, and n + 9 from ``dp_start``.
 
 Loops
 ~~~~~

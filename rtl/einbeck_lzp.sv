@@ -422,8 +422,14 @@ module einbeck_lzp #(
     .out_ready(clen_ready)
   );
 
-  // end-of-block tokens leaving the port, which release their block's code lengths
-  assign eob_sent = tok_valid && tok_ready && tok_data[31:30] == 2'b10;
+  // end-of-block tokens leaving the port, registered beside the pin, release their block's code lengths
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      eob_sent <= 1'b0;
+    end else begin
+      eob_sent <= tok_valid && tok_ready && tok_data[31:30] == 2'b10;
+    end
+  end
   assign beat_ready = beat_stage_ready && beats_allowed;
 
   lzp_sched u_sched (

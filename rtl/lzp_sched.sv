@@ -130,6 +130,15 @@ module lzp_sched
   // since a long tok_ready stall could otherwise let them overtake its last tokens
   assign beats_allowed = count_eob_sent != count_final_done;
 
+  // a traceback waits for the copy of the final build two blocks back, so at most three
+  // end-of-block tokens can be ahead of the final builds, and the modular counts never alias
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (4'(count_eob_sent - count_final_done) <= 4'd3)
+        else $error("lzp_sched: end-of-block tokens more than three blocks ahead of the final builds");
+    end
+  end
+
   // waits between stages
   assign pass_to_pos0 = count_begin - count_dp_pos0;
   assign cost_to_dp = count_cost_start - count_dp_done;

@@ -25,7 +25,7 @@ count is every standard cell of the netlist, ties and buffers included, macros a
      - +2.3%
      - 8,503
      - 6,520.1
-     - 20
+     - 19
    * - 4
      - 47,522
      - +1.1%
