@@ -14,7 +14,7 @@ include tools/sim.mk
 test: ci
 
 ci: macro-models model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early
