@@ -10,7 +10,10 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 PLACED_STAGE ?= global_place
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) $(LAYOUT_SETTINGS)
+# the scripts that each stage sources, so that a script of a later stage rebuilds only that stage
+FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl short_rows.tcl power.tcl)
+GLOBAL_PLACE_SCRIPTS := $(addprefix flow/,setup.tcl global_place.tcl scan_stitch.tcl sparse.tcl) $(LAYOUT_SETTINGS)
+PLACE_SCRIPTS := $(addprefix flow/,setup.tcl place.tcl sparse.tcl reports.tcl) $(LAYOUT_SETTINGS)
 
 export PLATFORM_DIR THREADS
 LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
@@ -27,19 +30,19 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FUNC_SDC)
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
-$(BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST) $(FLOW_SCRIPTS)
+$(BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(BUILD)/floorplan
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan/floorplan.log; exit 1)
 
 global-place: $(BUILD)/global_place/$(TOP).odb
 
-$(BUILD)/global_place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb $(FLOW_SCRIPTS)
+$(BUILD)/global_place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb $(FUNC_SDC) $(GLOBAL_PLACE_SCRIPTS)
 	mkdir -p $(BUILD)/global_place
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/global_place.tcl > $(BUILD)/global_place/global_place.log 2>&1 || (tail -20 $(BUILD)/global_place/global_place.log; exit 1)
 
 place: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/global_place/$(TOP).odb $(FLOW_SCRIPTS)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/global_place/$(TOP).odb $(FUNC_SDC) $(PLACE_SCRIPTS)
 	mkdir -p $(BUILD)/place
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; exit 1)
 	cat $(BUILD)/place/reports/summary.txt $(BUILD)/place/reports/units.txt
@@ -64,12 +67,15 @@ layout-check: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
 	CHECK_DESIGN=$(BUILD)/$(PLACED_STAGE)/$(TOP).odb CHECK_STAGE=placed $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/$(PLACED_STAGE)/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/$(PLACED_STAGE)/layout_check.log; exit 1)
 	grep -h "^layout check" $(BUILD)/floorplan/layout_check.log $(BUILD)/$(PLACED_STAGE)/layout_check.log
 
-# pictures of the placed design and of the congestion estimate at global placement
+# pictures of the placed design, with its macros named, and of the congestion estimate at
+# global placement
 picture: $(BUILD)/place/$(TOP).odb
 	mkdir -p $(BUILD)/images doc/images
-	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_OUT=$(BUILD)/images/placement.png $(RUN_PICTURE) flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/global_place/$(TOP).def PICTURE_OUT=$(BUILD)/images/global_placement.png \
-	  PICTURE_CONGESTION=$(BUILD)/images/congestion.png $(RUN_PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_OUT=$(BUILD)/images/placement_large.png PICTURE_WIDTH=800 \
+	  PICTURE_LABELS=$(BUILD)/images/macros.mvg $(RUN_PICTURE) flow/picture.tcl
+	$(RUN_IMAGE) $(BUILD)/images/placement_large.png -resize 800x -font DejaVu-Sans \
+	  -draw "$$(cat $(BUILD)/images/macros.mvg)" $(BUILD)/images/placement.png
+	PICTURE_DEF=$(BUILD)/global_place/$(TOP).def PICTURE_CONGESTION=$(BUILD)/images/congestion.png $(RUN_PICTURE) flow/picture.tcl
 	cp $(BUILD)/images/placement.png $(BUILD)/images/congestion.png doc/images/
 
 # supply feed points for sign-off, from the built grid

@@ -1,7 +1,8 @@
 # Macro placement from the data flow. Candidate bank 0 and choice bank 0 form the west
-# group of strips, bank 1 the mirrored east group, both flush with the north edge. The
-# south band below holds the DP engine with its six windows in the centre, the builder
-# with its work memories to the west and the traceback with the final histogram to the east.
+# group of strips, bank 1 the mirrored east group, both flush with the north edge and their
+# side edge. The south band below holds the DP engine with its windows in the centre, the
+# builder with its work memories to the west and the traceback with the final histogram to
+# the east. The number of strips and windows follows NUM_CAND, so both are counted here.
 # Every macro has its pins on the west edge in R0; MY turns them east.
 
 set core [$block getCoreArea]
@@ -45,13 +46,16 @@ set greedy_histogram [macros_matching *u_ghist*]
 set final_histogram [macros_matching *u_fhist*]
 set work_macros [macros_matching *u_huff*work*]
 require_macros choice $choice_macros 2
-require_macros window $window_macros 6
 require_macros "greedy histogram" $greedy_histogram 1
 require_macros "final histogram" $final_histogram 1
 require_macros work $work_macros 2
-if {[llength $candidate_macros] < 6 || [llength $candidate_macros] % 2} {
-  error "floorplan: expected 6 or 8 candidate macros, found [llength $candidate_macros]"
+if {[llength $candidate_macros] < 2 || [llength $candidate_macros] % 2} {
+  error "floorplan: expected an even number of candidate macros, found [llength $candidate_macros]"
 }
+if {[llength $window_macros] < 2} {
+  error "floorplan: expected a window macro for each candidate, found [llength $window_macros]"
+}
+puts "floorplan: [llength $candidate_macros] candidate strips, [llength $choice_macros] choice strips, [llength $window_macros] windows"
 
 # keep-out margins: rows stop this far from a macro, and channels carry a partial blockage.
 # A channel is a little over 14 um, so that its rows keep their taps once cut to the sites.
@@ -70,51 +74,58 @@ proc place_at {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-# strip groups, listed from the aisle outwards: the choice strip faces the aisle, the
-# next one stands back to back with it, and each further pair faces across a channel
+# strip groups, listed from the outer edge: the candidate strips in the order of their
+# bits, then the choice strip next to the aisle. The outermost strip is flush with the core edge and faces inward, and
+# the next ones alternate, so that pairs face each other across a channel and stand back
+# to back between pairs. The choice strip faces the aisle whatever the count; where its
+# neighbour also faces inward, the channel between them serves the neighbour alone.
 foreach bank {0 1} {
   set strips {}
-  foreach name $choice_macros { if {[bank_of $name] == $bank} { lappend strips $name } }
   foreach name $candidate_macros { if {[bank_of $name] == $bank} { lappend strips $name } }
+  foreach name $choice_macros { if {[bank_of $name] == $bank} { lappend strips $name } }
   dict set groups $bank $strips
 }
 set strip_count [llength [dict get $groups 0]]
+if {[llength [dict get $groups 1]] != $strip_count} { error "floorplan: the two strip groups differ: $groups" }
 lassign [macro_size [lindex [dict get $groups 0] 0]] strip_width strip_height
 # one M4 track below the edge, so that the placer's snap to the pin tracks stays in the core
 set strip_bottom [expr {$core_top - $strip_height - 0.048}]
 
-# x offsets from the group's outer edge, with the outermost strip flush with the core
-# edge when it faces inward, or a channel away when it faces the edge
+# x offset of each strip from the group's outer edge
+set inward {}
+for {set j 0} {$j < $strip_count} {incr j} {
+  lappend inward [expr {$j % 2 == 0 || $j == $strip_count - 1}]
+}
 set offsets {}
 set x 0.0
-for {set k [expr {$strip_count - 1}]} {$k >= 0} {incr k -1} {
-  set faces_aisle [expr {$k % 2 == 0}]
-  if {$k == $strip_count - 1 && !$faces_aisle} { set x [expr {$x + $channel_width}] }
-  dict set offsets $k $x
+for {set j 0} {$j < $strip_count} {incr j} {
+  lappend offsets $x
   set x [expr {$x + $strip_width}]
-  if {$k > 0} {
-    set x [expr {$x + ($faces_aisle ? $channel_width : $back_gap)}]
-  }
+  if {$j == $strip_count - 1} break
+  set back_to_back [expr {![lindex $inward $j] && [lindex $inward [expr {$j + 1}]]}]
+  set x [expr {$x + ($back_to_back ? $back_gap : $channel_width)}]
 }
 set group_width $x
 set aisle_width [expr {$core_right - $core_left - 2 * $group_width}]
-puts [format "floorplan: strip groups %.2f um wide, centre aisle %.2f um" $group_width $aisle_width]
+set band_height [expr {$strip_bottom - $core_bottom}]
+puts [format "floorplan: %d strips a group, %.2f um wide, centre aisle %.2f um, south band %.2f um high" \
+  $strip_count $group_width $aisle_width $band_height]
 if {$aisle_width < 60} { error "floorplan: the centre aisle is only $aisle_width um" }
 
 foreach bank {0 1} {
-  set k 0
+  set j 0
   foreach name [dict get $groups $bank] {
-    set offset [dict get $offsets $k]
-    set faces_aisle [expr {$k % 2 == 0}]
+    set offset [lindex $offsets $j]
+    set faces_inward [lindex $inward $j]
     if {$bank == 0} {
       set x [expr {$core_left + $offset}]
-      set orientation [expr {$faces_aisle ? "MY" : "R0"}]
+      set orientation [expr {$faces_inward ? "MY" : "R0"}]
     } else {
       set x [expr {$core_right - $offset - $strip_width}]
-      set orientation [expr {$faces_aisle ? "R0" : "MY"}]
+      set orientation [expr {$faces_inward ? "R0" : "MY"}]
     }
     place_at $name $x $strip_bottom $orientation
-    incr k
+    incr j
   }
 }
 
@@ -138,33 +149,29 @@ foreach bank {0 1} {
       lappend keep_outs [list channel $region]
     }
   }
-  # a strip facing the core edge has its channel there
-  set outer [expr {$bank == 0 ? [lindex $boxes 0] : [lindex $boxes end]}]
-  if {$bank == 0 && [lindex $outer 0] - $core_left > 1.0} {
-    set region [list [expr {$core_left + $end_cap_width}] $strip_bottom [expr {[lindex $outer 0] - $end_cap_width}] $core_top]
-    create_blockage -region $region -max_density $channel_density
-    lappend keep_outs [list channel $region]
-  }
-  if {$bank == 1 && $core_right - [lindex $outer 2] > 1.0} {
-    set region [list [expr {[lindex $outer 2] + $end_cap_width}] $strip_bottom [expr {$core_right - $end_cap_width}] $core_top]
-    create_blockage -region $region -max_density $channel_density
-    lappend keep_outs [list channel $region]
-  }
 }
 
-# six cost windows in two columns of three, pins facing the six-way minimum between them
+# cost windows in two columns, pins facing the six-way minimum between them, the west
+# column taking the odd one
 set minimum_width 24.0
 set stack_gap 2.16
 set band_margin 8.1
 lassign [macro_size [lindex $window_macros 0]] window_width window_height
 set left_column [expr {$centre_x - $minimum_width / 2 - $window_width}]
 set right_column [expr {$centre_x + $minimum_width / 2}]
-for {set i 0} {$i < 3} {incr i} {
-  set y [expr {$core_bottom + $band_margin + (2 - $i) * ($window_height + $stack_gap)}]
-  place_at [lindex $window_macros $i] $left_column $y MY
-  place_at [lindex $window_macros [expr {$i + 3}]] $right_column $y R0
+set window_rows [expr {([llength $window_macros] + 1) / 2}]
+set i 0
+foreach name $window_macros {
+  set row [expr {$i % $window_rows}]
+  set y [expr {$core_bottom + $band_margin + ($window_rows - 1 - $row) * ($window_height + $stack_gap)}]
+  if {$i < $window_rows} {
+    place_at $name $left_column $y MY
+  } else {
+    place_at $name $right_column $y R0
+  }
+  incr i
 }
-set windows_top [expr {$core_bottom + $band_margin + 3 * $window_height + 2 * $stack_gap}]
+set windows_top [expr {$core_bottom + $band_margin + $window_rows * $window_height + ($window_rows - 1) * $stack_gap}]
 
 # greedy histogram at the south end of the aisle, above the windows, pins towards the
 # west group's choice strip and the greedy pass
@@ -172,14 +179,25 @@ set aisle_gap 8.1
 lassign [macro_size $greedy_histogram] histogram_width histogram_height
 place_at $greedy_histogram [expr {$centre_x - $histogram_width / 2}] [expr {$windows_top + $aisle_gap}] R0
 
-# builder work memories west of the windows and final histogram east of them, each with
-# room for its unit's logic between it and the windows, pins towards that logic
+# builder work memories west of the windows, side by side at the foot of the band with
+# their pins facing each other across the builder's logic, and the final histogram east
+# of the windows, pins towards the traceback. A stack of the two work memories would reach
+# under the strips once the band is under about 95 um high.
 set unit_width 40.0
 lassign [macro_size [lindex $work_macros 0]] work_width work_height
-set work_x [expr {$left_column - $unit_width - $work_width}]
-place_at [lindex $work_macros 0] $work_x [expr {$core_bottom + $band_margin + $work_height + $stack_gap}] MY
+set work_east_x [expr {$left_column - $unit_width - $work_width}]
+set work_x [expr {$work_east_x - $unit_width - $work_width}]
+place_at [lindex $work_macros 0] $work_east_x [expr {$core_bottom + $band_margin}] R0
 place_at [lindex $work_macros 1] $work_x [expr {$core_bottom + $band_margin}] MY
 place_at $final_histogram [expr {$right_column + $window_width + $unit_width}] [expr {$core_bottom + $band_margin}] R0
+
+# every macro of the band stays clear of the strips' rows
+foreach name [concat $work_macros $final_histogram] {
+  set top [lindex [strip_box $name] 3]
+  if {$top > $strip_bottom - 2 * $row_halo_y} {
+    error [format "floorplan: %s reaches %.2f um, under the strips at %.2f um" $name $top $strip_bottom]
+  }
+}
 
 # macros stay where they are
 foreach inst [$block getInsts] {

@@ -3,7 +3,8 @@ Trial count of the ECO 1 patch
 
 ECO 1 may add at most 150 cells. The base keeps every node of the candidate minimum as an
 ``lzp_min_node`` instance with its tie-break input, so that the revision only drives those inputs.
-The trial measures what that costs on the base RTL with ``NUM_CAND`` = 4.
+The trial measures what that costs on the base RTL with ``NUM_CAND`` = 4, whose DP unit, node and
+package are those of commit 69da9f3.
 
 A copy of ``rtl/lzp_dp.sv`` was changed outside the repository in four places. The two leaf nodes
 (``g_min[*].u_min``) and the root node (``u_min_root``) take side a on equal cost when its length

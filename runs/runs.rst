@@ -2,8 +2,8 @@ Runs
 ====
 
 Timing is at the slow corner with ideal clocks, uncertainty and derates; area is the standard
-cells' (taps aside) beside 37,521 um2 of macros. No run has been routed yet, so no DRC count
-exists.
+cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAND`` = 6 and
+30,186 um2 for the 16 of ``NUM_CAND`` = 4. No run has been routed yet, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +48,19 @@ exists.
      - 0.099
      - not routed
      - 6,751.5 after synthesis
+   * - ``NUM_CAND`` = 4, 46,740 cells, 16 macros (:doc:`placement_num_cand4`)
+     - detailed placement; flow checks, equivalence, early sign-off and layout check pass
+     - +142.3
+     - 0
+     - -9.1
+     - 0.099
+     - not routed
+     - 7,186.1
+   * - trial of the ECO 1 patch, the DP unit alone (:doc:`eco1_trial`)
+     - synthesis; 87 cells added, 72 outside the node instances
+     - +218.4 (estimate of synthesis)
+     - 0
+     - not run
+     - not run
+     - not routed
+     - 491.3 (unit)

@@ -55,7 +55,6 @@ foreach inst [$block getInsts] {
   set pins_east [expr {[$inst getOrient] in {MY R180}}]
   lappend macros [list [$inst getName] [[$inst getMaster] getName] $pins_east {*}$box]
 }
-if {[llength $macros] != 20} { fault "[llength $macros] macros, not 20" }
 
 # free distance from a macro's side to the next macro or the core edge, over the middle
 # of its height
@@ -74,18 +73,75 @@ proc clearance {entry east} {
   return $limit
 }
 
+# the nearest macro beside a macro's side, over the middle of its height
+proc neighbour {entry east} {
+  lassign $entry name master pins_east x0 y0 x1 y1
+  set margin [expr {0.1 * ($y1 - $y0)}]
+  set y0 [expr {$y0 + $margin}]
+  set y1 [expr {$y1 - $margin}]
+  set nearest {}
+  set distance 1e9
+  foreach other $::macros {
+    lassign $other other_name - - ox0 oy0 ox1 oy1
+    if {$other_name eq $name || $oy1 <= $y0 || $oy0 >= $y1} continue
+    set gap [expr {$east ? $ox0 - $x1 : $x0 - $ox1}]
+    if {$gap >= 0 && $gap < $distance} {
+      set distance $gap
+      set nearest $other
+    }
+  }
+  return $nearest
+}
+
 set channel 14.0
 set strips [lsearch -all -inline -index 1 $macros fakeram7_2048x39]
 set windows [lsearch -all -inline -glob -index 0 $macros *u_dp*window*]
+
+# counts from NUM_CAND, which the windows give (one a candidate): each candidate bank
+# holds 8 + 24 NUM_CAND bits in 39-bit strips
+set window_count [llength $windows]
+if {$window_count < 4 || $window_count > 6} { fault "$window_count windows, not 4 to 6" }
+set bank_strips [expr {(8 + 24 * $window_count + 38) / 39}]
+set expected_strips [expr {2 * $bank_strips + 2}]
+set expected_macros [expr {$expected_strips + $window_count + 4}]
+if {[llength $strips] != $expected_strips} { fault "[llength $strips] strips, not $expected_strips for $window_count candidates" }
+if {[llength $macros] != $expected_macros} { fault "[llength $macros] macros, not $expected_macros for $window_count candidates" }
+
 foreach entry $strips {
   lassign $entry name master pins_east x0 y0 x1 y1
   if {abs($core_top - $y1) > 0.1} { fault "strip $name is not flush with the north edge" }
   set front [clearance $entry $pins_east]
   set back [clearance $entry [expr {!$pins_east}]]
   if {$front < $channel} { fault [format "strip %s faces %.2f um of room, not a channel" $name $front] }
-  if {$back > 2.0} { fault [format "strip %s has %.2f um behind it, not a strip or the edge" $name $back] }
+  if {$back > 2.0} {
+    # a channel behind a strip must serve the strip across it
+    set behind [neighbour $entry [expr {!$pins_east}]]
+    if {$behind eq "" || [lindex $behind 2] != $pins_east || $back < $channel} {
+      fault [format "strip %s has %.2f um behind it, not a strip, the edge or a neighbour's channel" $name $back]
+    }
+  }
   if {[string match *u_choice* $name] && $front < 30.0} { fault "choice strip $name does not face the aisle" }
 }
+
+# each group flush with its side edge, the choice strip innermost
+set groups {}
+foreach entry $strips {
+  dict lappend groups [expr {[lindex $entry 5] <= $centre_x ? "west" : "east"}] $entry
+}
+foreach side {west east} {
+  if {![dict exists $groups $side]} { fault "no strips in the $side group"; continue }
+  set group [lsort -real -index 3 [dict get $groups $side]]
+  if {$side eq "west"} {
+    lassign [list [lindex $group 0] [lindex $group end]] outer inner
+    set edge_gap [expr {[lindex $outer 3] - $core_left}]
+  } else {
+    lassign [list [lindex $group end] [lindex $group 0]] outer inner
+    set edge_gap [expr {$core_right - [lindex $outer 5]}]
+  }
+  if {$edge_gap > 0.01} { fault [format "the %s group stands %.2f um off its side edge" $side $edge_gap] }
+  if {![string match *u_choice* [lindex $inner 0]]} { fault "the innermost strip of the $side group is [lindex $inner 0], not a choice strip" }
+}
+
 foreach entry $windows {
   lassign $entry name master pins_east x0 y0 x1 y1
   set west_column [expr {$x1 <= $centre_x}]
