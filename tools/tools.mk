@@ -9,6 +9,9 @@ RUN_LAYOUT := laypnr -exit
 # pictures: openroad draws a DEF without a window
 RUN_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# scaling and labelling of pictures
+RUN_IMAGE := magick
+
 # equivalence of the last netlist of the flow with the RTL
 RUN_EQUIVALENCE := bash tools/eqcheck.sh
 
