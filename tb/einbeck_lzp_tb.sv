@@ -1055,7 +1055,7 @@ module einbeck_lzp_tb;
   endtask
 
   task automatic test_directed();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     strict_bound = 1'b1;
     start_up(MIN_RESET_NS, MIN_RESET_NS);
     add_block(KIND_LENGTH_MOD4, BLOCK_POSITIONS, 1'b0);
@@ -1064,6 +1064,12 @@ module einbeck_lzp_tb;
     add_block(KIND_NO_MATCH, BLOCK_POSITIONS, 1'b0);
     add_block(KIND_DEEP_TREE, BLOCK_POSITIONS, 1'b0);
     add_block(KIND_ONE_DISTANCE, BLOCK_POSITIONS, 1'b0);
+    add_block(KIND_WIDE_COUNTS, BLOCK_POSITIONS, 1'b0);
+    repeat (8) begin
+      add_block(KIND_LARGE_COUNTS, BLOCK_POSITIONS, 1'b0);
+    end
+    add_block(KIND_DIST_NEAR, BLOCK_POSITIONS, 1'b0);
+    add_block(KIND_DIST_FAR, BLOCK_POSITIONS, 1'b0);
     add_block(KIND_END_EXACT, 1500, 1'b1);
     add_block(KIND_MIXED, 1, 1'b1);
     add_block(KIND_MIXED, 2, 1'b1);
@@ -1071,7 +1077,7 @@ module einbeck_lzp_tb;
     add_block(KIND_LENGTH_MOD4, BLOCK_POSITIONS - 1, 1'b1);
     add_block(KIND_ONE_DISTANCE, 900, 1'b1);
     add_block(KIND_OVERRUN, 700, 1'b1);
-    wait_drained(55000, "directed");
+    wait_drained(85000, "directed");
     print_intervals();
     census_check();
   endtask

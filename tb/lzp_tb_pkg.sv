@@ -18,7 +18,11 @@ package lzp_tb_pkg;
     KIND_TIES,
     KIND_DEEP_TREE,
     KIND_ONE_DISTANCE,
-    KIND_OVERRUN
+    KIND_OVERRUN,
+    KIND_WIDE_COUNTS,
+    KIND_LARGE_COUNTS,
+    KIND_DIST_NEAR,
+    KIND_DIST_FAR
   } block_kind_t;
 
   // xorshift64* generators, so that a seed gives the same stimulus in every simulator
@@ -173,12 +177,42 @@ package lzp_tb_pkg;
     return cand_field(want_valid, clamped, distance);
   endfunction
 
+  function automatic void shuffle_ints(inout int items[$]);
+    int other;
+    int held;
+    for (int index = items.size() - 1; index > 0; index--) begin
+      other = rand_range(0, index);
+      held = items[index];
+      items[index] = items[other];
+      items[other] = held;
+    end
+  endfunction
+
+  function automatic void shuffled_bytes(output int values[$]);
+    values.delete();
+    for (int value = 0; value < 256; value++) begin
+      values.push_back(value);
+    end
+    shuffle_ints(values);
+  endfunction
+
+  // a random distance of one distance symbol
+  function automatic int symbol_distance(input int code);
+    int low;
+    int high;
+    low = distance_base(code);
+    high = code == 29 ? MAX_DISTANCE : distance_base(code + 1) - 1;
+    return rand_range(low, high);
+  endfunction
+
   // one block of positions; only the last position of a stream-final block carries bit 152
   function automatic void generate_block(input block_kind_t kind, input int block_len, input bit stream_last, output position_word_t words[$]);
     logic [23:0] fields[CAND_SLOTS];
     logic [7:0] literal;
     int deep_symbols[$];
+    int planned_literals[$];
     int valid_count;
+    int code;
     int length;
     int distance;
     int base_length;
@@ -212,6 +246,46 @@ package lzp_tb_pkg;
         held = deep_symbols[index];
         deep_symbols[index] = deep_symbols[other];
         deep_symbols[other] = held;
+      end
+    end
+
+    // 32 literals of 64 each, the most counts of 64 and more that a block can hold
+    if (kind == KIND_WIDE_COUNTS) begin
+      int values[$];
+      int items[$];
+      shuffled_bytes(values);
+      for (int index = 0; index < BLOCK_POSITIONS; index++) begin
+        items.push_back(values[index / 64]);
+      end
+      shuffle_ints(items);
+      foreach (items[index]) begin
+        planned_literals.push_back(items[index]);
+      end
+    end
+
+    // 22 to 31 literals with counts from 64 up, and small counts for the rest of the block
+    if (kind == KIND_LARGE_COUNTS) begin
+      int values[$];
+      int items[$];
+      int large_symbols;
+      int spare;
+      int extra;
+      shuffled_bytes(values);
+      large_symbols = rand_range(22, 31);
+      spare = BLOCK_POSITIONS - 64 * large_symbols;
+      for (int symbol = 0; symbol < large_symbols; symbol++) begin
+        extra = rand_range(0, 3) == 0 ? rand_range(0, spare / 2) : 0;
+        spare -= extra;
+        for (int copy = 0; copy < 64 + extra; copy++) begin
+          items.push_back(values[symbol]);
+        end
+      end
+      while (items.size() < BLOCK_POSITIONS) begin
+        items.push_back(values[rand_range(large_symbols, 255)]);
+      end
+      shuffle_ints(items);
+      foreach (items[index]) begin
+        planned_literals.push_back(items[index]);
       end
     end
 
@@ -346,6 +420,20 @@ package lzp_tb_pkg;
 
         KIND_DEEP_TREE: begin
           literal = 8'(deep_symbols[position]);
+        end
+
+        KIND_WIDE_COUNTS, KIND_LARGE_COUNTS: begin
+          literal = 8'(planned_literals[position]);
+        end
+
+        // distance symbols 0 to 24 alone, or 25 to 29 alone
+        KIND_DIST_NEAR, KIND_DIST_FAR: begin
+          if (rand_percent(40)) begin
+            code = kind == KIND_DIST_NEAR ? rand_range(0, 24) : rand_range(25, 29);
+            distance = symbol_distance(code);
+            length = rand_range(3, 20);
+            fields[0] = random_field(position, block_len, stream_last, 1'b1, length, distance);
+          end
         end
 
         // every match in one distance bucket (257 to 384, seven extra bits) or at distance 1
