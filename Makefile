@@ -1,4 +1,5 @@
 # einbeck_lzp build and check targets
+SHELL := /bin/bash
 TOP := einbeck_lzp
 BUILD := build/$(TOP)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -7,8 +8,9 @@ include tools/sim.mk
 -include tools/tools.mk
 -include tools/checks.mk
 -include flow/flow.mk
+-include flow/route.mk
 
-.PHONY: test ci macro-models model-test unit bench lock signoff clean
+.PHONY: test ci macro-models model-test unit bench lock signoff signoff-checks clean
 
 # continuous integration: sources, bench and mutants, then the flow through global placement
 test: ci
@@ -32,6 +34,18 @@ macro-models:
 model-test:
 	mkdir -p $(BUILD)/sim/model
 	$(SIM) $(SIM_ARGS) -f tests/model/model.f --top lzp_model_tb
+
+# whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
+signoff: gds
+	mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0; \
+	  verdict=$$?; $(MAKE) signoff-checks; checks=$$?; test $$verdict -eq 0 -a $$checks -eq 0
+
+signoff-checks:
+	$(MAKE) clock-check
+	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD)/final/$(TOP).v
+	$(MAKE) reset-x-check-netlist CHECK_NETLIST=$(BUILD)/final/$(TOP).v
+	$(MAKE) layout-check PLACED_STAGE=final
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,243 @@
+source [file dirname [info script]]/corners.tcl
+
+read_db $build/place/$design.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { source $::env(LAYOUT_SETTINGS) }
+set block [ord::get_db_block]
+source [file dirname [info script]]/sparse.tcl
+
+# Clock wires are estimated as M5, where the tree's lower levels run. The platform's
+# figure for clock wires is about two and a half times M5's resistance.
+set_wire_rc -clock -layer M5
+
+# the trunk and the upper levels of the tree run on M6 and M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# floorplan landmarks: the strips stand on the north edge, the south band lies below them
+set core [$block getCoreArea]
+set core_left [in_microns [$core xMin]]
+set core_bottom [in_microns [$core yMin]]
+set core_right [in_microns [$core xMax]]
+set core_top [in_microns [$core yMax]]
+set centre_x [expr {($core_left + $core_right) / 2}]
+set strip_bottom $core_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
+  set strip_bottom [expr {min($strip_bottom, [in_microns [[$inst getBBox] yMin]])}]
+}
+puts [format "clock: south band up to %.1f um" $strip_bottom]
+
+# Macro clock pins in the south band leave the clock net while the tree is built, and join
+# its nearest leaves after, so that the tree builder does not give them a tree of their own.
+# The strips' clock pins stand at the north edge, 60 um and more from any register, so each
+# gets a buffer of its own, which the tree builder balances with the registers of the aisle.
+set clock_net [[$block findBTerm clk] getNet]
+set strip_clock_pins {}
+set macro_clock_pins {}
+foreach term [$clock_net getITerms] {
+  set master [[$term getInst] getMaster]
+  if {[$master getName] eq "fakeram7_2048x39"} {
+    lappend strip_clock_pins $term
+  } elseif {[$master isBlock]} {
+    lappend macro_clock_pins $term
+  }
+}
+foreach term $macro_clock_pins { $term disconnect }
+puts "clock: [llength $macro_clock_pins] macro clock pins taken off clk"
+
+# trunk: a buffer at the pin drives one at the centre of the south band and one at the south
+# end of the aisle. The first drives the tap of the south band and the two clock gates of the
+# cost tables, the second the tap of the aisle, halfway up the aisle. With one buffer for the
+# whole trunk its far ends saw 180 to 240 ps of slew.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+proc clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# each register clock pin joins the tap of its region; the clock gates hang on the trunk
+proc region_of {x y} {
+  global strip_bottom
+  if {$y >= $strip_bottom} { return aisle }
+  return south
+}
+
+set region_pins {}
+set gate_pins {}
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins $term
+    continue
+  }
+  if {$term in $strip_clock_pins} continue
+  lassign [$term getAvgXY] found x y
+  dict lappend region_pins [region_of [in_microns $x] [in_microns $y]] [list $term [in_microns $x] [in_microns $y]]
+}
+
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [in_microns [$pin_box yMin]]
+set root_net [clock_net clock_trunk_root]
+set south_net [clock_net clock_trunk_south]
+set aisle_trunk_net [clock_net clock_trunk_aisle]
+set aisle_net [clock_net clock_tap_aisle]
+clock_buffer clock_trunk_root_buffer $trunk_master [expr {$core_left + 1.0}] $pin_y $clock_net $root_net
+clock_buffer clock_trunk_centre_buffer $trunk_master $centre_x [expr {($core_bottom + $strip_bottom) / 2}] $root_net $south_net
+clock_buffer clock_trunk_aisle_buffer $trunk_master $centre_x $strip_bottom $root_net $aisle_trunk_net
+clock_buffer clock_tap_aisle_buffer $trunk_master $centre_x [expr {($strip_bottom + $core_top) / 2}] $aisle_trunk_net $aisle_net
+foreach term $gate_pins {
+  $term disconnect
+  $term connect $south_net
+}
+
+# The site nearest to a point, in any row. The strips' clock pins face channels that take
+# no cells, so these buffers stand on the nearest free rows, mostly at the aisle, and their
+# drive covers the wire from there.
+proc nearest_site {x y width} {
+  set best {}
+  set best_distance 1e30
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set spacing [$row getSpacing]
+    set site_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set site_x [expr {[$box xMin] + (($site_x - [$box xMin]) / $spacing) * $spacing}]
+    set distance [expr {abs($site_x - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $site_x [$box yMin]]
+    }
+  }
+  return $best
+}
+
+set strip_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach term $strip_clock_pins {
+  lassign [$term getAvgXY] found x y
+  lassign [nearest_site $x $y [$strip_master getWidth]] site_x site_y
+  set name clock_strip_[lsearch $strip_clock_pins $term]
+  set net [clock_net $name]
+  $term disconnect
+  set buffer [clock_buffer ${name}_buffer $strip_master [in_microns $site_x] [in_microns $site_y] $clock_net $net]
+  $term connect $net
+  dict lappend region_pins aisle [list [$buffer findITerm A] [in_microns $site_x] [in_microns $site_y]]
+}
+
+# tap buffers stand at the centre of their region's clock pins
+set tap_nets {}
+dict for {region pins} $region_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set sum_x [expr {$sum_x + [lindex $pin 1]}]
+    set sum_y [expr {$sum_y + [lindex $pin 2]}]
+  }
+  set count [llength $pins]
+  if {$region eq "south"} {
+    set net [clock_net clock_tap_south]
+    clock_buffer clock_tap_south_buffer $tap_master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $south_net $net
+  } else {
+    set net $aisle_net
+  }
+  foreach pin $pins {
+    set term [lindex $pin 0]
+    $term disconnect
+    $term connect $net
+  }
+  lappend tap_nets [$net getName]
+  puts [format "clock: tap %s, %d clock pins, at %.1f %.1f um" $region $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# the gated branches of the cost tables get their own trees below the gates
+set gated_nets {}
+foreach term [$south_net getITerms] {
+  set inst [$term getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# trunk buffers find legal sites, then stay
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+
+# double width and spacing on the trunk
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# the register trees below the taps and the gates at the slow corner, and pclk's own
+estimate_parasitics -placement
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L
+
+# macro clock pins hang on the nearest leaf of the register tree
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $net $x $y]
+      break
+    }
+  }
+}
+foreach term $macro_clock_pins {
+  lassign [$term getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $term connect $best
+  puts [format "clock: %s/%s on %s, %.1f um away" [[$term getInst] getName] [[$term getMTerm] getName] [$best getName] [in_microns $best_distance]]
+}
+detailed_placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# setup at the slow corner and hold at the fast one, then legal places
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+global_connect
+write_stage cts
+set stage cts
+source [file dirname [info script]]/stage_reports.tcl
