@@ -7,6 +7,7 @@ module lzp_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   // both edges of the reset are taken through two clocked stages, so assertion
   // as well as release reaches the domain's flops and ready outputs aligned to the clock
@@ -15,7 +16,19 @@ module lzp_reset_sync (
     stage2 <= stage1;
   end
 
-  // scan controls the reset from the pin
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // scan controls the reset from the pin. The selector is a kit cell so that synthesis
+  // cannot fold a consensus term of the raw pin into the functional path.
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A(scan_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(rst_n_in),
+    .B1(functional),
+    .B2(stage2),
+    .Y (rst_n_out)
+  );
 
 endmodule

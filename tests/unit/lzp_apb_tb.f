@@ -4,3 +4,4 @@ rtl/lzp_apb.sv
 rtl/lzp_ctrl_cdc.sv
 rtl/lzp_status_cdc.sv
 tests/unit/lzp_apb_tb.sv
+models/asap7_logic_cells.v
