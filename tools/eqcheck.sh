@@ -22,7 +22,7 @@ for vt in LVT SLVT; do
   done
   libs+=("$(ls $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib)")
 done
-libs+=("$(ls $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)" "$(ls $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)")
+libs+=("$(ls $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)" "$(ls $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_*.lib.gz)" "$(ls $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)")
 for macro in fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64; do
   libs+=("$lib_dir/$macro.lib")
 done

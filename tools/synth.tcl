@@ -16,6 +16,7 @@ foreach vt {LVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+read_liberty [glob $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_*.lib.gz]
 read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
 foreach macro {fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64} {
   read_liberty $lib_dir/$macro.lib
