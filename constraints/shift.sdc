@@ -30,16 +30,16 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival clk]
 set apb_ref [at_mean_arrival pclk]
 
-# core side: stream ports, core reset, 16 core chains
-set core_inputs [get_ports {cand_valid cand_data[*] tok_ready clen_ready rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+# core side: stream ports and 16 core chains
+set core_inputs [get_ports {cand_valid cand_data[*] tok_ready clen_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_outputs [get_ports {cand_ready tok_valid tok_data[*] clen_valid clen_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_ref -max 2500 $core_inputs
 set_input_delay {*}$core_ref -min 0 $core_inputs
 set_output_delay {*}$core_ref -max 2500 $core_outputs
 set_output_delay {*}$core_ref -min 0 $core_outputs
 
-# APB side: bus, APB reset, the APB chain
-set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*] presetn scan_in[16]}]
+# APB side: bus and the APB chain
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*] scan_in[16]}]
 set apb_outputs [get_ports {pready prdata[*] pslverr scan_out[16]}]
 set_input_delay {*}$apb_ref -max 2500 $apb_inputs
 set_input_delay {*}$apb_ref -min 0 $apb_inputs
@@ -52,3 +52,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# rst_n and presetn stay asynchronous in shift. They reach the registers through the
+# synchronizers' bypass and also the APB domain's copy of the core reset, so they take the
+# bound of a crossing, and no hold check, as in functional mode.
+set_input_delay {*}$core_ref 0 [get_ports rst_n]
+set_input_delay {*}$apb_ref 0 [get_ports presetn]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

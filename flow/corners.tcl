@@ -31,6 +31,7 @@ foreach corner $corners {
     read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
   }
   read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib.gz]] 0]
+  read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_AO_RVT_${process}_nldm_*.lib.gz]] 0]
   read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_*.lib]
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib

@@ -59,7 +59,8 @@ puts "floorplan: [llength $candidate_macros] candidate strips, [llength $choice_
 
 # keep-out margins: rows stop this far from a macro, and channels carry a partial blockage.
 # A channel is a little over 14 um, so that its rows keep their taps once cut to the sites.
-set row_halo_x 0.0
+# Rows that ran up to a memory's side left their M1 and M2 rails 5 nm from its obstructions.
+set row_halo_x 1.08
 set row_halo_y 1.08
 set channel_width 14.2
 set back_gap 1.08
@@ -69,7 +70,12 @@ set channel_density 30
 set end_cap_width 0.216
 set keep_outs {}
 
+# a memory in R0 sits on a quarter M5 pitch, which puts its M4 pins on the routing tracks;
+# three quarters off the tracks the router left hundreds of violations at the pins
 proc place_at {name x y orientation} {
+  if {$orientation eq "R0"} {
+    set x [expr {0.024 + 0.048 * floor(($x - 0.012) / 0.048)}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
@@ -144,7 +150,8 @@ foreach bank {0 1} {
       create_blockage -region $region
       lappend keep_outs [list back_to_back $region]
     } else {
-      set region [list [expr {$left + $end_cap_width}] $strip_bottom [expr {$right - $end_cap_width}] $core_top]
+      # the blockage stops short of the strips' clock pins at the north end of the channel
+      set region [list [expr {$left + $end_cap_width}] $strip_bottom [expr {$right - $end_cap_width}] [expr {$core_top - 3.0}]]
       create_blockage -region $region -max_density $channel_density
       lappend keep_outs [list channel $region]
     }
@@ -152,8 +159,9 @@ foreach bank {0 1} {
 }
 
 # cost windows in two columns, pins facing the six-way minimum between them, the west
-# column taking the odd one
-set minimum_width 24.0
+# column taking the odd one. At 24 um between the columns the minimum's wiring shorted on M6
+# at the windows' pins.
+set minimum_width 30.0
 set stack_gap 2.16
 set band_margin 8.1
 lassign [macro_size [lindex $window_macros 0]] window_width window_height

@@ -37,7 +37,7 @@ if {$congested > 0} {
 # to 14 ps of hold at the fast corner in the first clean route.
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion

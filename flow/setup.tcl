@@ -24,6 +24,7 @@ foreach vt {LVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+read_liberty [glob $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_*.lib.gz]
 read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
