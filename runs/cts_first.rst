@@ -6,7 +6,7 @@ design and then run from ``make cts`` on the placement of the ``NUM_CAND`` = 4 d
 (16 macros, 49,535 placed cells). ``scripts/clock_check.tcl`` measures the late arrival of
 the rising edge at every register and macro clock pin of ``clk`` at the slow corner. After
 the tree the parasitics are placement estimates with clock wires priced as M5; the routed
-tree is measured on extracted parasitics in :doc:`route_first`.
+tree is measured on extracted parasitics in ``route_first.rst``.
 
 A BUFx24 at the ``clk`` pin drives, on a double-width, double-spacing rule on M6 and M7, a
 BUFx24 at the centre of the south band and one at the south end of the aisle. The first drives

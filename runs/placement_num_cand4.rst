@@ -68,7 +68,7 @@ the slow corner with ideal clocks, 30 ps of setup uncertainty and the derates of
      - -9.1 ps
 
 The figures for ``NUM_CAND`` = 6 are those of the run with 48,136 cells; its core and aisle are
-those of the first placement (:doc:`placement_first`), which had the same macros.
+those of the first placement (``placement_first.rst``), which had the same macros.
 
 Worst setup slack by unit, from ``build/einbeck_lzp/place/reports/units.txt``::
 

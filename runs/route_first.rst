@@ -68,7 +68,7 @@ face the south band, routed clean in one call as well.
 Results of the clean route
 --------------------------
 
-These are from the scratch floorplan of the last row, with the tree of :doc:`cts_first`, and
+These are from the scratch floorplan of the last row, with the tree of ``cts_first.rst``, and
 with parasitics extracted by the platform's rules after the route and again after fill.
 
 .. list-table::

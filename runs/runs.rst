@@ -16,7 +16,7 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - Overflow
      - DRC
      - Area (um2)
-   * - stand-in top with the 20 macros, 44,218 cells (:doc:`flow_checks_supply`)
+   * - stand-in top with the 20 macros, 44,218 cells (``flow_checks_supply.rst``)
      - detailed placement
      - +146.8
      - 0
@@ -24,7 +24,7 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - 0.099
      - not routed
      - 7,291.6
-   * - full RTL, 50,662 cells (:doc:`placement_first`)
+   * - full RTL, 50,662 cells (``placement_first.rst``)
      - detailed placement
      - +85.3
      - 0
@@ -32,7 +32,7 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - 0.099
      - not routed
      - 7,742.6
-   * - full RTL, 48,136 cells, logic kept in placement (:doc:`synthesis_first`, :doc:`equivalence_first`, :doc:`early_first`)
+   * - full RTL, 48,136 cells, logic kept in placement (``synthesis_first.rst``, ``equivalence_first.rst``, ``early_first.rst``)
      - detailed placement; flow checks, equivalence, early sign-off and layout check pass
      - +120.7
      - 0
@@ -48,7 +48,7 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - 0.099
      - not routed
      - 6,751.5 after synthesis
-   * - ``NUM_CAND`` = 4, 46,740 cells, 16 macros (:doc:`placement_num_cand4`)
+   * - ``NUM_CAND`` = 4, 46,740 cells, 16 macros (``placement_num_cand4.rst``)
      - detailed placement; flow checks, equivalence, early sign-off and layout check pass
      - +142.3
      - 0
@@ -56,7 +56,7 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - 0.099
      - not routed
      - 7,186.1
-   * - trial of the ECO 1 patch, the DP unit alone (:doc:`eco1_trial`)
+   * - trial of the ECO 1 patch, the DP unit alone (``eco1_trial.rst``)
      - synthesis; 87 cells added, 72 outside the node instances
      - +218.4 (estimate of synthesis)
      - 0
