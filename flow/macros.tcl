@@ -70,11 +70,23 @@ set channel_density 30
 set end_cap_width 0.216
 set keep_outs {}
 
-# a memory in R0 sits on a quarter M5 pitch, which puts its M4 pins on the routing tracks;
-# three quarters off the tracks the router left hundreds of violations at the pins
+# A memory's M4 pins lie on its west edge in R0 and on its east edge in MY. The router left
+# hundreds of violations where the pin centres lay 0.012 um past a multiple of the M5 pitch,
+# and none at 0.036 um past, so each memory is moved to the latter: in R0 westwards, in MY
+# towards the core's centre. A strip flush with the core edge stays where it is.
 proc place_at {name x y orientation} {
+  global core_left core_right centre_x
+  lassign [macro_size $name] width height
   if {$orientation eq "R0"} {
-    set x [expr {0.024 + 0.048 * floor(($x - 0.012) / 0.048)}]
+    set x [expr {0.024 + 0.048 * floor(($x - 0.024) / 0.048 + 1e-6)}]
+  } elseif {$orientation eq "MY" && abs($x - $core_left) > 0.001 && abs($x + $width - $core_right) > 0.001} {
+    set east [expr {$x + $width}]
+    if {$x < $centre_x} {
+      set east [expr {0.048 * ceil($east / 0.048 - 1e-6)}]
+    } else {
+      set east [expr {0.048 * floor($east / 0.048 + 1e-6)}]
+    }
+    set x [expr {$east - $width}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
