@@ -50,9 +50,12 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off clk"
 # trunk: a buffer at the pin drives one at the centre of the south band and one at the south
 # end of the aisle. The first drives the tap of the south band and the two clock gates of the
 # cost tables, the second the tap of the aisle, halfway up the aisle. With one buffer for the
-# whole trunk its far ends saw 180 to 240 ps of slew.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# whole trunk its far ends saw 180 to 240 ps of slew. The trunk and tree buffers are SLVT: in
+# LVT the routed tree reached 365 ps at the windows' clock pins, over the 350 ps limit, and a
+# few hundred buffers leave the SLVT share far under its limit. The strips' own buffers stay
+# LVT, since in SLVT the strips came 87 ps before the latest register.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 proc clock_buffer {name master x y input output} {
   set block [ord::get_db_block]
@@ -188,10 +191,32 @@ foreach net [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle] {
 
 # the register trees below the taps and the gates at the slow corner, and pclk's own
 estimate_parasitics -placement
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL
 
-# macro clock pins hang on the nearest leaf of the register tree
+# the tap that a tree buffer hangs below, found by walking up through buffers; a leaf of a
+# gated net or of pclk has none
+proc tap_above {net tap_nets} {
+  for {set level 0} {$level < 32} {incr level} {
+    if {[lsearch -exact $tap_nets [$net getName]] >= 0} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# macro clock pins hang on the nearest leaf of the free-running register tree. A leaf of a
+# cost table's gated clock was once nearest to the greedy histogram, which then ran only while
+# the table was written, and the netlist lost its function.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -199,6 +224,7 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   set net [$output getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {[tap_above [[$inst findITerm A] getNet] $tap_nets] eq ""} continue
   foreach term [$net getITerms] {
     if {[$term isInputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
       lassign [$inst getLocation] x y
