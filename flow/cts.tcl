@@ -56,6 +56,10 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off clk"
 # LVT, since in SLVT the strips came 87 ps before the latest register.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+# the south band's branch is shorter than the aisle's, which came 80 to 87 ps later, so its
+# two trunk buffers stay LVT
+set south_trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set south_tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 proc clock_buffer {name master x y input output} {
   set block [ord::get_db_block]
@@ -100,7 +104,7 @@ set south_net [clock_net clock_trunk_south]
 set aisle_trunk_net [clock_net clock_trunk_aisle]
 set aisle_net [clock_net clock_tap_aisle]
 clock_buffer clock_trunk_root_buffer $trunk_master [expr {$core_left + 1.0}] $pin_y $clock_net $root_net
-clock_buffer clock_trunk_centre_buffer $trunk_master $centre_x [expr {($core_bottom + $strip_bottom) / 2}] $root_net $south_net
+clock_buffer clock_trunk_centre_buffer $south_trunk_master $centre_x [expr {($core_bottom + $strip_bottom) / 2}] $root_net $south_net
 clock_buffer clock_trunk_aisle_buffer $trunk_master $centre_x $strip_bottom $root_net $aisle_trunk_net
 clock_buffer clock_tap_aisle_buffer $trunk_master $centre_x [expr {($strip_bottom + $core_top) / 2}] $aisle_trunk_net $aisle_net
 foreach term $gate_pins {
@@ -152,7 +156,7 @@ dict for {region pins} $region_pins {
   set count [llength $pins]
   if {$region eq "south"} {
     set net [clock_net clock_tap_south]
-    clock_buffer clock_tap_south_buffer $tap_master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $south_net $net
+    clock_buffer clock_tap_south_buffer $south_tap_master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $south_net $net
   } else {
     set net $aisle_net
   }
@@ -191,7 +195,9 @@ foreach net [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle] {
 
 # the register trees below the taps and the gates at the slow corner, and pclk's own
 estimate_parasitics -placement
-set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# no BUFx4: leaves that also carried a memory's clock pins reached 87 ps of slew at the
+# typical corner, where the limit at register clock pins is 60
+set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL
 
 # the tap that a tree buffer hangs below, found by walking up through buffers; a leaf of a
@@ -224,21 +230,26 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   set net [$output getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  if {[tap_above [[$inst findITerm A] getNet] $tap_nets] eq ""} continue
+  set tap [tap_above [[$inst findITerm A] getNet] $tap_nets]
+  if {$tap eq ""} continue
   foreach term [$net getITerms] {
     if {[$term isInputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend leaves [list $net $x $y]
+      lappend leaves [list $net $x $y $tap]
       break
     }
   }
 }
+# memories in the south band take the south tap's leaves: on the aisle's, whose branch is the
+# longer, the greedy histogram at the aisle's foot came 81 ps after the earliest strip
+set south_limit [ord::microns_to_dbu $strip_bottom]
 foreach term $macro_clock_pins {
   lassign [$term getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y tap
+    if {[[[$term getInst] getBBox] yMin] < $south_limit && $tap ne "clock_tap_south"} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
@@ -260,6 +271,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+repair_design
 detailed_placement
 check_placement -verbose
 

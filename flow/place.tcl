@@ -9,6 +9,9 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { sou
 set block [ord::get_db_block]
 source [file dirname [info script]]/sparse.tcl
 
+# a buffer behind every input and ahead of every output, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # slew, load and fanout, which also builds the buffer tree of scan_en
 estimate_parasitics -placement
 repair_design

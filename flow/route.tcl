@@ -38,6 +38,8 @@ if {$congested > 0} {
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 25
+# hold buffers on long wires broke the slew limit (495 ps against 320 at the slow corner)
+repair_design
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
