@@ -64,3 +64,35 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - not run
      - not routed
      - 491.3 (unit)
+   * - ``NUM_CAND`` = 4, ``make cts`` on the first four-candidate placement (``cts_first.rst``)
+     - clock tree; clock check passes on the estimate (53.6 ps skew, 340.5 ps insertion)
+     - +54.6
+     - 0
+     - +5.7 fast
+     - not routed
+     - not routed
+     - 7,582.0
+   * - ``NUM_CAND`` = 4, ``make route`` on the same placement (``route_first.rst``)
+     - detailed routing fails
+     - +76.7 on global routes
+     - 0
+     - +11.0 fast, global routes
+     - 0
+     - 4,581
+     - not reported
+   * - floorplan with the router's fixes, LVT clock tree (``signoff_first.rst``)
+     - GDS; whole sign-off, 20 checks pass, 9 fail; clock check misses insertion (365.4 ps)
+     - +152.1
+     - 0
+     - +6.4 fast
+     - 0
+     - 0
+     - 8,405.2
+   * - SLVT trunk and tree, balanced branches, port buffers, slew repair (``signoff_first.rst``)
+     - GDS; clock check passes (264.2 to 319.8 ps, 55.6 ps skew)
+     - +149.4
+     - 0
+     - +16.5 fast
+     - 0
+     - 0
+     - 8,377.7
