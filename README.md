@@ -4,8 +4,8 @@ Einbeck-LZP is the two-pass optimal Deflate parser of one compression engine. It
 with up to six candidate matches each from the match search engine, chooses for every 2,048-byte
 block the sequence of literals and matches with the lowest cost in bits, and sends that sequence
 as tokens, followed by the block's final Huffman code lengths. The costs come from a greedy first
-pass over the same block. The design is one flat ASAP7 block, `einbeck_lzp`, aimed at 800 MHz at
-the slow corner. The sizing parameter `NUM_CAND` is 4 (`runs/num_cand.rst`), which gives 16 SRAM
+pass over the same block. The design is one flat ASAP7 block, `einbeck_lzp`, at 800 MHz at the
+slow corner. The sizing parameter `NUM_CAND` is 4 (`runs/num_cand.rst`), which gives 16 SRAM
 macros.
 
 ![Placed design](doc/images/placement.png)
@@ -17,56 +17,70 @@ memories, and the output stages.
 
 ## Status
 
-The design is not signed off. The RTL, the bench, the constraints and the layout flow through
-detailed placement are in place. Clock tree, routing, GDS and the whole sign-off run are open.
+The design is not signed off. The base revision is routed to GDS and has run through the whole
+sign-off twice (`runs/signoff_first.rst`, `runs/signoff.csv`); what still fails is listed with
+its figure in `signoff/pending`. The two ECO revisions have not been started.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | bench run workload (`signoff run --only design,bench`) |
-| Standard cells after synthesis | about 47,000 | 46,740 | `runs/placement_num_cand4.rst` |
-| Setup slack after placement, slow corner, ideal clocks | -62 ps or better | +142.3 ps | `runs/placement_num_cand4.rst` |
+| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | bench run workload |
+| Standard cells after synthesis | about 47,000 | 46,740 at placement, 48,034 as sign-off counts them | `runs/placement_num_cand4.rst`, sign-off `size` |
+| Setup slack, slow corner, routed and extracted | 0 or better | +149.4 ps | `make final`, `runs/signoff_first.rst` |
+| Hold slack, fast corner, routed and extracted | 0 or better | +16.5 ps | `make final` |
+| Setup slack after placement, ideal clocks | -62 ps or better | +142.3 ps | `runs/placement_num_cand4.rst` |
+| Clock skew, slow corner | 80 ps at most | 55.6 ps | `make clock-check` |
+| Clock insertion from the pin, slow corner | 350 ps at most | 264.2 to 319.8 ps | `make clock-check` |
 | Utilization at the floorplan | 46% | 46.0% | `runs/placement_num_cand4.rst` |
-| Aspect ratio | 1.25:1 | 1.25:1 (317.57 x 254.07 um core) | `runs/placement_num_cand4.rst` |
-| SLVT share | 25% at most | 0.6% after placement | `runs/placement_num_cand4.rst` |
-| E2 and E3 setup slack for ECO 1 | 120 ps at least | +529.0 ps, +260.4 ps | `runs/placement_num_cand4.rst` |
+| Aspect ratio | 1.25:1 | 1.25:1, core 317.57 x 254.07 um | `runs/placement_num_cand4.rst` |
+| SLVT share | 25% at most | 1.1% after routing | `make final` |
+| E2 and E3 setup slack for ECO 1 | 120 ps at least | +529.0 ps, +260.4 ps after placement | `runs/placement_num_cand4.rst` |
 | ECO 1 trial patch | 150 cells at most | 87 cells | `runs/eco1_trial.rst` |
-| Line and branch coverage | 90% | passes (`signoff run --only coverage`) | |
-| Mutants caught | 85% of 30, 70% of 20 | passes, 5 survivors | `signoff run --only mutants` |
-| Clock skew, insertion | 80 ps, 350 ps | not built yet | |
-| Static IR drop | 3% a rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop | 3% a rail | see `signoff/pending` | sign-off `ir` |
+| Line and branch coverage | 90% | pass | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 4 survivors | `runs/mutants_first.rst` |
 
-Checks that do not pass yet are listed with their figures in `signoff/pending` and `tb/pending`.
+## RTL freeze
+
+The RTL is not frozen yet. The last RTL change moved the scan bypass of the reset synchronizers
+to kit cells, and the shift-mode paths from the reset pins through that bypass to `cand_ready`
+and `pready` still miss their bound, which calls for one more RTL change (gating the ready outputs
+from the synchronizer's clocked stage).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, listed in `rtl/files.f` |
-| `models/` | simulation models of the three SRAM macros and the clock-gate cell |
+| `models/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `model/` | the reference model of the whole function |
 | `tb/` | the self-checking top-level bench |
-| `tests/` | unit benches, the model's self-test, directed cases, the macro model test |
+| `tests/` | unit benches, the model's self-test, directed cases, the macro model test, the scan shift and four-state reset benches |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts, floorplan through detailed placement |
+| `flow/` | layout scripts, floorplan through GDS |
+| `scripts/` | the layout check, the clock check and the scan chain tracer |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration and the limits of the specification |
+| `signoff/` | the sign-off configuration, the limits of the specification, and the open items |
 | `doc/` | the specification, interface, floorplan, microarchitecture and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
 
-`make test` is the test command. It runs the macro model test, the reference model's self-test,
-`signoff run signoff/einbeck_lzp.toml --only lock,design,bench`, the flow through global
-placement with its checks, the equivalence check of that netlist against the RTL, the early
-sign-off on the placed design, and the layout check. `.ci/run` installs what these use and calls
-it.
+`make test` is the test command, which `.ci/run` calls after installing what it needs. It runs
+the macro model test, the reference model's self-test, `signoff run signoff/einbeck_lzp.toml
+--only lock,design,bench,coverage,mutants`, the flow through global placement with its checks,
+the equivalence check of that netlist against the RTL, the early sign-off on the placed design,
+and the layout check. It takes about 12 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`. All build output goes
-to `build/`, which is best made a link to a folder outside the checkout.
+`make signoff` builds the layout to GDS, runs the whole sign-off and then the project's own
+checks: the clock check, the scan shift simulation through all 17 chains, the four-state reset
+simulation of the final netlist, and the layout check. Other targets: `make synth`, `make place`,
+`make cts`, `make route`, `make final`, `make gds`, `make picture`. All build output goes to
+`build/`, which is best made a link to a folder outside the checkout.
 
 ## Tools
 
 The project needs `signoff` (the sign-off command), the synthesis, layout, simulation and
-equivalence tools described in `tools/README.rst`, Verilator, OpenROAD (pictures only) and
-Python 3. `tools/` holds every command and option of those four tools.
+equivalence tools described in `tools/README.rst`, Verilator, OpenROAD and ImageMagick (pictures
+only), KLayout's Python module (GDS streaming) and Python 3. `tools/` holds every command and
+option of those four tools.
