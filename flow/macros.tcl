@@ -77,9 +77,10 @@ set keep_outs {}
 proc place_at {name x y orientation} {
   global core_left core_right centre_x
   lassign [macro_size $name] width height
-  if {$orientation eq "R0"} {
+  set flush [expr {abs($x - $core_left) < 0.001 || abs($x + $width - $core_right) < 0.001}]
+  if {!$flush && $orientation eq "R0"} {
     set x [expr {0.024 + 0.048 * floor(($x - 0.024) / 0.048 + 1e-6)}]
-  } elseif {$orientation eq "MY" && abs($x - $core_left) > 0.001 && abs($x + $width - $core_right) > 0.001} {
+  } elseif {!$flush && $orientation eq "MY"} {
     set east [expr {$x + $width}]
     if {$x < $centre_x} {
       set east [expr {0.048 * ceil($east / 0.048 - 1e-6)}]
