@@ -45,7 +45,7 @@ signoff-checks:
 	$(MAKE) clock-check
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) reset-x-check-netlist CHECK_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) layout-check PLACED_STAGE=final
+	$(MAKE) layout-check PLACED_STAGE=place
 
 clean:
 	rm -rf $(BUILD)
