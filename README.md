@@ -18,8 +18,9 @@ memories, and the output stages.
 ## Status
 
 The design is not signed off. The base revision is routed to GDS and has run through the whole
-sign-off twice (`runs/signoff_first.rst`, `runs/signoff.csv`); what still fails is listed with
-its figure in `signoff/pending`. The two ECO revisions have not been started.
+sign-off twice (`runs/signoff_first.rst`, `runs/signoff_second.rst`); what still fails is listed
+with its figure in `signoff/pending`: shift-mode timing of the reset pins, clock-pin slew at the
+typical corner, static IR drop, and the project's clock check on the committed flow's layout. The two ECO revisions have not been started.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -28,15 +29,17 @@ its figure in `signoff/pending`. The two ECO revisions have not been started.
 | Setup slack, slow corner, routed and extracted | 0 or better | +149.4 ps | `make final`, `runs/signoff_first.rst` |
 | Hold slack, fast corner, routed and extracted | 0 or better | +16.5 ps | `make final` |
 | Setup slack after placement, ideal clocks | -62 ps or better | +142.3 ps | `runs/placement_num_cand4.rst` |
-| Clock skew, slow corner | 80 ps at most | 55.6 ps | `make clock-check` |
-| Clock insertion from the pin, slow corner | 350 ps at most | 264.2 to 319.8 ps | `make clock-check` |
+| Clock skew, slow corner | 80 ps at most | 55.6 ps signed-off layout, 81.0 ps committed flow | `make clock-check`, `runs/signoff_second.rst` |
+| Clock insertion from the pin, slow corner | 350 ps at most | 319.8 ps signed-off layout, 351.6 ps committed flow | `make clock-check`, `runs/signoff_second.rst` |
+| Clock-pin slew, typical corner | 60 ps at most | 82.0 ps, 35 of 8,281 pins over | sign-off `clocks` |
 | Utilization at the floorplan | 46% | 46.0% | `runs/placement_num_cand4.rst` |
 | Aspect ratio | 1.25:1 | 1.25:1, core 317.57 x 254.07 um | `runs/placement_num_cand4.rst` |
 | SLVT share | 25% at most | 1.1% after routing | `make final` |
 | E2 and E3 setup slack for ECO 1 | 120 ps at least | +529.0 ps, +260.4 ps after placement | `runs/placement_num_cand4.rst` |
 | ECO 1 trial patch | 150 cells at most | 87 cells | `runs/eco1_trial.rst` |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop | 3% a rail | see `signoff/pending` | sign-off `ir` |
+| Static IR drop | 3% a rail | 4.57% VDD, 10.2% VSS (estimate, memory power from the specification) | sign-off `ir`, `runs/signoff_second.rst` |
+| Shift-mode timing | 0 or better | -1.65 ns, reset pins through the scan bypass to two ready outputs | sign-off `slack` |
 | Line and branch coverage | 90% | pass | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | pass, 4 survivors | `runs/mutants_first.rst` |
 
