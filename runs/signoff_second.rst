@@ -46,8 +46,9 @@ slew over its limit. Power ran on the workload, so static drop was judged for th
 
 Passed in this run: lock, size, structure, design, bench, coverage, equiv, crossings, lvs, grid,
 placement, gatesim (24 of 24), parasitics, electrical, corners, rtl, power, macros, constrained,
-exceptions and sdc. The remaining checks of the run (drc, routing, mutants, goals, record) and
-its main figures are in ``signoff.csv``.
+exceptions, sdc, drc (on 172 of 858 windows), routing, mutants and goals, 25 in all. The verdict
+was SIGNOFF FAIL with ir, slack and clocks failing, each listed in ``signoff/pending``. Power on
+the workload was 125.62 mW. The run's main figures are in ``signoff.csv``.
 
 The project's clock check on the committed flow's layout measures 270.6 to 351.6 ps of
 insertion and 81.0 ps of skew, 1.6 ps and 1.0 ps over the limits, where the signed-off layout

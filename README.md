@@ -40,6 +40,7 @@ typical corner, static IR drop, and the project's clock check on the committed f
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 | Static IR drop | 3% a rail | 4.57% VDD, 10.2% VSS (estimate, memory power from the specification) | sign-off `ir`, `runs/signoff_second.rst` |
 | Shift-mode timing | 0 or better | -1.65 ns, reset pins through the scan bypass to two ready outputs | sign-off `slack` |
+| Power on the workload | | 125.62 mW (estimate for the memories) | sign-off `power`, `runs/signoff.csv` |
 | Line and branch coverage | 90% | pass | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | pass, 4 survivors | `runs/mutants_first.rst` |
 
