@@ -35,6 +35,8 @@ module einbeck_lzp #(
   // resets
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_rst_n_clocked;
+  logic apb_rst_n_clocked;
 
   // register file and crossings
   logic        ctrl_enable;
@@ -153,19 +155,22 @@ module einbeck_lzp #(
     .clk      (clk),
     .rst_n_in (rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .rst_n_clocked(core_rst_n_clocked)
   );
 
   lzp_reset_sync u_apb_rst (
     .clk      (pclk),
     .rst_n_in (presetn),
     .scan_mode(scan_mode),
-    .rst_n_out(apb_rst_n)
+    .rst_n_out(apb_rst_n),
+    .rst_n_clocked(apb_rst_n_clocked)
   );
 
   lzp_apb u_apb (
     .pclk         (pclk),
     .rst_n        (apb_rst_n),
+    .rst_n_clocked(apb_rst_n_clocked),
     .psel         (psel),
     .penable      (penable),
     .pwrite       (pwrite),
@@ -209,6 +214,7 @@ module einbeck_lzp #(
   lzp_input #(.NUM_CAND(NUM_CAND)) u_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_n_clocked  (core_rst_n_clocked),
     .cand_valid     (cand_valid),
     .cand_data      (cand_data),
     .cand_ready     (cand_ready),

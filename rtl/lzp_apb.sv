@@ -1,6 +1,7 @@
 module lzp_apb (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        rst_n_clocked,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -105,7 +106,9 @@ module lzp_apb (
     end
   end
 
-  assign pready = pready_q & rst_n;
+  // gated by the synchronizer's clocked stage, which equals rst_n in functional mode
+  // and keeps the reset pin off this output in scan mode
+  assign pready = pready_q & rst_n_clocked;
 
   // control register
   always_ff @(posedge pclk) begin

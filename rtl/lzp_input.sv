@@ -5,6 +5,7 @@ module lzp_input
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_n_clocked,
   input  logic                        cand_valid,
   input  logic [159:0]                cand_data,
   output logic                        cand_ready,
@@ -47,8 +48,9 @@ module lzp_input
   logic                 room_short;
   logic [NUM_CAND*24-1:0] short_cand;
 
-  // ready and accept at the pins
-  assign cand_ready = ready_q & rst_n;
+  // ready and accept at the pins; ready is gated by the synchronizer's clocked stage,
+  // which equals rst_n in functional mode and keeps the reset pin off this output in scan mode
+  assign cand_ready = ready_q & rst_n_clocked;
   assign accept = cand_valid & cand_ready;
   assign first_accept = accept & ~in_pass;
   assign index = in_pass ? accepted[10:0] : 11'd0;

@@ -2,7 +2,8 @@ module lzp_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_clocked
 );
 
   logic stage1;
@@ -15,6 +16,10 @@ module lzp_reset_sync (
     stage1 <= rst_n_in;
     stage2 <= stage1;
   end
+
+  // the clocked stage alone gates the domain's ready outputs, in every mode, so that
+  // no path runs from the reset pin to an output port when scan takes the bypass
+  assign rst_n_clocked = stage2;
 
   // scan controls the reset from the pin. The selector is a kit cell so that synthesis
   // cannot fold a consensus term of the raw pin into the functional path.

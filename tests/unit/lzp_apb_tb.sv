@@ -20,6 +20,7 @@ module lzp_apb_tb;
   logic        presetn;
   logic        core_rst_pin;
   logic        prst_n;
+  logic        prst_n_clocked;
   logic        rst_n;
 
   logic        psel;
@@ -49,19 +50,22 @@ module lzp_apb_tb;
     .clk      (pclk),
     .rst_n_in (presetn),
     .scan_mode(1'b0),
-    .rst_n_out(prst_n)
+    .rst_n_out(prst_n),
+    .rst_n_clocked(prst_n_clocked)
   );
 
   lzp_reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (core_rst_pin),
     .scan_mode(1'b0),
-    .rst_n_out(rst_n)
+    .rst_n_out(rst_n),
+    .rst_n_clocked()
   );
 
   lzp_apb u_apb (
     .pclk         (pclk),
     .rst_n        (prst_n),
+    .rst_n_clocked(prst_n_clocked),
     .psel         (psel),
     .penable      (penable),
     .pwrite       (pwrite),

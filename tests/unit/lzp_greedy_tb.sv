@@ -53,6 +53,7 @@ module lzp_greedy_tb;
   ) u_input (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_n_clocked  (rst_n),
     .cand_valid     (cand_valid),
     .cand_data      (cand_data),
     .cand_ready     (cand_ready),
