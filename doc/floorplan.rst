@@ -10,45 +10,8 @@ the bit packer. The APB registers, synchronizers and reset logic sit at the west
 Outline
 -------
 
-The core is sized for a utilization of 46%, counted over standard cells and macros, at a width to
-height ratio of 1.25:1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Count
-     - Size (um)
-     - Area (um²)
-   * - ``fakeram7_2048x39``
-     - 8
-     - 20.33 x 166.6
-     - 27,095.8
-   * - ``fakeregfile_128x64``
-     - 6
-     - 8.36 x 33.6
-     - 1,685.4
-   * - ``fakeram_256x64``
-     - 2
-     - 16.72 x 42.0
-     - 1,404.5
-   * - Macros
-     - 16
-     -
-     - 30,185.7
-   * - Standard cells, A_cells
-     -
-     -
-     - 6,408.5, measured at synthesis with ``NUM_CAND`` = 4 (runs/num_cand.rst)
-   * - Total
-     -
-     -
-     - 36,594.2
-
-The core area is (30,185.7 + A_cells) / 0.46 = 79,553 um², and the height is the square root of
-that area divided by 1.25, 252.3 um, for a width of 315.3 um. The layout rounds the height to the
-row grid of 0.270 um and the width to the site grid of 0.054 um, and adds the pin margins to the
-die. The outline that the layout uses, and its utilization, are recorded in runs/.
+The core is 317.952 x 254.340 um inside a die of 322.272 x 258.660 um, as derived in the
+specification (Outline) at RTL freeze.
 
 The strips take 166.6 um of the height, which leaves a south band of about 85 um for the DP
 engine, the builder, the traceback and the output stages, enough for a column of two window

@@ -747,3 +747,66 @@ cells after synthesis at the slow corner (runs/num_cand.rst).
 
 The count changes little with the setting, because the Huffman builder (about 26,000 cells) and
 the cost tables (about 10,000) do not depend on it.
+
+Outline
+-------
+
+The core is sized for a utilization of 46%, counted over standard cells and macros, at a width to
+height ratio of 1.25:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - ``fakeram7_2048x39``
+     - 8
+     - 20.33 x 166.6
+     - 27,095.8
+   * - ``fakeregfile_128x64``
+     - 6
+     - 8.36 x 33.6
+     - 1,685.4
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404.5
+   * - Macros
+     - 16
+     -
+     - 30,185.7
+   * - Standard cells
+     -
+     -
+     - 7,020.5, each flop counted with its scan twin
+   * - Total
+     -
+     -
+     - 37,206.2
+
+The outline was fixed at RTL freeze from the synthesis of that RTL (47,998 cells, 6,416.8 um² as
+synthesized, 7,020.5 um² once each flop is counted with the area of its scan twin). The core area
+is 37,206.2 / 0.46 = 80,883 um², and the height is the square root of that area divided by 1.25,
+254.37 um. Rounded to the row grid of 0.270 um this gives 942 rows, 254.340 um, and 1.25 times
+that height rounded to the site grid of 0.054 um gives 317.952 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um²)
+   * - Core
+     - 317.952
+     - 254.340
+     - 80,867.9
+   * - Die, with 2.16 um of pin margin on every side
+     - 322.272
+     - 258.660
+     - 83,358.9
+
+The layout keeps this outline for every later netlist and reports the utilization that the
+netlist gives (46.01% at the freeze).

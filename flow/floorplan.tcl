@@ -5,7 +5,7 @@ link_design $design
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# core size from the synthesized areas; each flop counts with the area of its scan twin
+# synthesized areas, each flop counted with the area of its scan twin
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -23,19 +23,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.46
-set aspect 1.25
-set site_width 0.054
+# The outline was fixed at RTL freeze from that synthesis (7,020.5 um2 of cells and
+# 30,185.7 um2 of macros at 46% and 1.25:1), so later netlists only report their utilization.
+set core_width 317.952
+set core_height 254.340
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 
 # pins sit on the die edge, a few rows outside the core
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

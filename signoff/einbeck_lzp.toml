@@ -6,6 +6,11 @@ synth = "build/einbeck_lzp/synth/einbeck_lzp.v"
 def = "build/einbeck_lzp/final/einbeck_lzp.def"
 gds = "build/einbeck_lzp/final/einbeck_lzp.gds"
 
+# outline fixed at RTL freeze, 322.272 x 258.660 um (specification, Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 83359
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
