@@ -29,23 +29,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock: south band up to %.1f um" $strip_bottom]
 
-# Macro clock pins in the south band leave the clock net while the tree is built, and join
-# its nearest leaves after, so that the tree builder does not give them a tree of their own.
-# The strips' clock pins stand at the north edge, 60 um and more from any register, so each
-# gets a buffer of its own, which the tree builder balances with the registers of the aisle.
+# Every memory's clock pins get a buffer of its own, which the tree builder balances with
+# the registers of its region. Hung on the nearest leaf after the tree was built, the greedy
+# histogram's pins, 35 um from the leaf, took 162 ps of slew at the slow corner onto the
+# registers of that leaf, and came 41 ps after the latest register.
 set clock_net [[$block findBTerm clk] getNet]
-set strip_clock_pins {}
-set macro_clock_pins {}
+set macro_clock_pins [dict create]
 foreach term [$clock_net getITerms] {
-  set master [[$term getInst] getMaster]
-  if {[$master getName] eq "fakeram7_2048x39"} {
-    lappend strip_clock_pins $term
-  } elseif {[$master isBlock]} {
-    lappend macro_clock_pins $term
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_clock_pins [$inst getName] $term
   }
 }
-foreach term $macro_clock_pins { $term disconnect }
-puts "clock: [llength $macro_clock_pins] macro clock pins taken off clk"
+puts "clock: [dict size $macro_clock_pins] memories on clk"
 
 # trunk: a buffer at the pin drives one at the centre of the south band and one at the south
 # end of the aisle. The first drives the tap of the south band and the two clock gates of the
@@ -92,7 +88,7 @@ foreach term [$clock_net getITerms] {
     lappend gate_pins $term
     continue
   }
-  if {$term in $strip_clock_pins} continue
+  if {[[$inst getMaster] isBlock]} continue
   lassign [$term getAvgXY] found x y
   dict lappend region_pins [region_of [in_microns $x] [in_microns $y]] [list $term [in_microns $x] [in_microns $y]]
 }
@@ -132,16 +128,28 @@ proc nearest_site {x y width} {
   return $best
 }
 
-set strip_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach term $strip_clock_pins {
-  lassign [$term getAvgXY] found x y
-  lassign [nearest_site $x $y [$strip_master getWidth]] site_x site_y
-  set name clock_strip_[lsearch $strip_clock_pins $term]
-  set net [clock_net $name]
-  $term disconnect
-  set buffer [clock_buffer ${name}_buffer $strip_master [in_microns $site_x] [in_microns $site_y] $clock_net $net]
-  $term connect $net
-  dict lappend region_pins aisle [list [$buffer findITerm A] [in_microns $site_x] [in_microns $site_y]]
+set memory_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set memory_index 0
+dict for {name terms} $macro_clock_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $terms]}]
+  set y [expr {$sum_y / [llength $terms]}]
+  lassign [nearest_site $x $y [$memory_master getWidth]] site_x site_y
+  set net [clock_net clock_memory_$memory_index]
+  set buffer [clock_buffer clock_memory_${memory_index}_buffer $memory_master [in_microns $site_x] [in_microns $site_y] $clock_net $net]
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+  dict lappend region_pins [region_of [in_microns $x] [in_microns $y]] [list [$buffer findITerm A] [in_microns $site_x] [in_microns $site_y]]
+  puts [format "clock: %s on clock_memory_%d, buffer at %.1f %.1f um" $name $memory_index [in_microns $site_x] [in_microns $site_y]]
+  incr memory_index
 }
 
 # tap buffers stand at the centre of their region's clock pins
@@ -195,70 +203,11 @@ foreach net [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle] {
 
 # the register trees below the taps and the gates at the slow corner, and pclk's own
 estimate_parasitics -placement
-# no BUFx4: leaves that also carried a memory's clock pins reached 87 ps of slew at the
-# typical corner, where the limit at register clock pins is 60
+# no BUFx4: with it, leaves reached 87 ps of slew at the typical corner, where the limit at
+# register clock pins is 60
 set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets pclk] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL
 
-# the tap that a tree buffer hangs below, found by walking up through buffers; a leaf of a
-# gated net or of pclk has none
-proc tap_above {net tap_nets} {
-  for {set level 0} {$level < 32} {incr level} {
-    if {[lsearch -exact $tap_nets [$net getName]] >= 0} {
-      return [$net getName]
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} { return "" }
-  }
-  return ""
-}
-
-# macro clock pins hang on the nearest leaf of the free-running register tree. A leaf of a
-# cost table's gated clock was once nearest to the greedy histogram, which then ran only while
-# the table was written, and the netlist lost its function.
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set tap [tap_above [[$inst findITerm A] getNet] $tap_nets]
-  if {$tap eq ""} continue
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend leaves [list $net $x $y $tap]
-      break
-    }
-  }
-}
-# memories in the south band take the south tap's leaves: on the aisle's, whose branch is the
-# longer, the greedy histogram at the aisle's foot came 81 ps after the earliest strip
-set south_limit [ord::microns_to_dbu $strip_bottom]
-foreach term $macro_clock_pins {
-  lassign [$term getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y tap
-    if {[[[$term getInst] getBBox] yMin] < $south_limit && $tap ne "clock_tap_south"} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $term connect $best
-  puts [format "clock: %s/%s on %s, %.1f um away" [[$term getInst] getName] [[$term getMTerm] getName] [$best getName] [in_microns $best_distance]]
-}
 detailed_placement
 
 # port budgets follow the built tree
