@@ -35,10 +35,12 @@ model-test:
 	mkdir -p $(BUILD)/sim/model
 	$(SIM) $(SIM_ARGS) -f tests/model/model.f --top lzp_model_tb
 
-# whole sign-off: the layout to GDS, the sign-off command, then the project's own checks
+# whole sign-off: the layout to GDS, the sign-off command, then the project's own checks;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: gds
 	mkdir -p $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0; \
 	  verdict=$$?; $(MAKE) signoff-checks; checks=$$?; test $$verdict -eq 0 -a $$checks -eq 0
 
 signoff-checks:

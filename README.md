@@ -46,10 +46,21 @@ typical corner, static IR drop, and the project's clock check on the committed f
 
 ## RTL freeze
 
-The RTL is not frozen yet. The last RTL change moved the scan bypass of the reset synchronizers
-to kit cells, and the shift-mode paths from the reset pins through that bypass to `cand_ready`
-and `pready` still miss their bound, which calls for one more RTL change (gating the ready outputs
-from the synchronizer's clocked stage).
+The RTL is frozen at commit e5c83f6 ("Gate cand_ready and pready from the reset synchronizer's
+clocked stage"). Any later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
+
+| Item | Value |
+|---|---|
+| `NUM_CAND` | 4 |
+| Standard cells after synthesis | 47,998 (8,281 flops) |
+| Standard-cell area after synthesis | 6,416.8 um2, 7,020.5 um2 with each flop counted as its scan twin |
+| Macros | 16, 30,185.7 um2 |
+| Core | 317.952 x 254.340 um (80,867.9 um2), 46.01% utilization, 1.25:1 |
+| Die | 322.272 x 258.660 um (83,358.9 um2) |
+
+The outline is derived in `doc/specification.rst` (Outline) and kept by the floorplan for every
+later netlist. The sign-off configuration holds the die area as a goal on `die_area_um2`.
 
 ## Layout of the repository
 
