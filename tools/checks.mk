@@ -10,7 +10,8 @@ CHECKS_BUILD ?= $(BUILD)/checks
 NETLIST_SIM_ARGS := -nospecify --timescale 1ns/1ps
 
 # The kit's cell models carry RVT names only. The netlist uses LVT and SLVT cells of the
-# same function, so a renamed copy of each model file serves every flavour.
+# same function, so a renamed copy of each model file serves every flavour, the empty
+# models of tap and fill cells included.
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES := $(filter-out %/dff.v %/empty.v,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v))
 CELL_MODELS := $(CHECKS_BUILD)/cells/cells.f
@@ -21,7 +22,7 @@ $(CELL_MODELS): $(CELL_MODEL_FILES)
 	@test -n "$(CELL_MODEL_FILES)" || (echo "no cell models in $(CELL_MODEL_DIR)"; exit 1)
 	mkdir -p $(@D)
 	for flavour in L SL; do \
-	  for file in $(CELL_MODEL_FILES); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file; done > $(@D)/cells_$$flavour.v; \
+	  for file in $(CELL_MODEL_FILES) $(CELL_MODEL_DIR)/empty.v; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file; done > $(@D)/cells_$$flavour.v; \
 	done
 	printf -- '-v %s\n' $(@D)/cells_L.v $(@D)/cells_SL.v $(CELL_MODEL_DIR)/empty.v > $@
 
