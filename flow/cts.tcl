@@ -147,7 +147,10 @@ dict for {name terms} $macro_clock_pins {
     $term disconnect
     $term connect $net
   }
-  dict lappend region_pins [region_of [in_microns $x] [in_microns $y]] [list [$buffer findITerm A] [in_microns $site_x] [in_microns $site_y]]
+  # a memory belongs to the region that its body stands in: the greedy histogram's pins reach
+  # into the aisle, and on the aisle's tap its buffer came 70 ps before the aisle's registers
+  set body_bottom [in_microns [[[$block findInst $name] getBBox] yMin]]
+  dict lappend region_pins [region_of [in_microns $x] $body_bottom] [list [$buffer findITerm A] [in_microns $site_x] [in_microns $site_y]]
   puts [format "clock: %s on clock_memory_%d, buffer at %.1f %.1f um" $name $memory_index [in_microns $site_x] [in_microns $site_y]]
   incr memory_index
 }
