@@ -9,8 +9,9 @@ include tools/sim.mk
 -include tools/checks.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include eco/eco.mk
 
-.PHONY: test ci macro-models model-test unit bench lock signoff signoff-checks clean
+.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean
 
 # continuous integration: sources, bench and mutants, then the flow through global placement
 test: ci
@@ -35,10 +36,15 @@ model-test:
 	mkdir -p $(BUILD)/sim/model
 	$(SIM) $(SIM_ARGS) -f tests/model/model.f --top lzp_model_tb
 
-# whole sign-off: the layout to GDS, the sign-off command, then the project's own checks;
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# whole sign-off of the base and both ECO revisions: each level's layout to GDS, the sign-off
+# command, then the project's own checks; SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv. A failing level does not stop the next.
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff:
+	$(MAKE) signoff-base; base=$$?; $(MAKE) eco1-signoff; eco1=$$?; $(MAKE) eco2-signoff; eco2=$$?; \
+	  test $$base -eq 0 -a $$eco1 -eq 0 -a $$eco2 -eq 0
+
+signoff-base: gds
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; test $${PIPESTATUS[0]} -eq 0; \
 	  verdict=$$?; $(MAKE) signoff-checks; checks=$$?; test $$verdict -eq 0 -a $$checks -eq 0

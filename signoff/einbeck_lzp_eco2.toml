@@ -1,0 +1,37 @@
+include = ["signoff/einbeck_lzp.limits.toml", "flow/power_sources.toml", "signoff/einbeck_lzp_common.toml"]
+design = "build/einbeck_lzp_eco2/design.json"
+
+[files]
+synth = "build/einbeck_lzp_eco2/synth/einbeck_lzp.v"
+def = "build/einbeck_lzp_eco2/final/einbeck_lzp.def"
+gds = "build/einbeck_lzp_eco2/final/einbeck_lzp.gds"
+
+# ECO 2 changes ECO 1's routed database, whose ports, clock tree, pins and outline stay
+[frozen]
+start = "build/einbeck_lzp_eco1/final/einbeck_lzp.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["eco1_revision_data", "u_apb.ctrl_far3_drop", "u_ctrl_cdc.transfer_far3_drop", "u_ctrl_cdc.core_far3_drop", "u_input.far3_block"]
+reason = "ECO 2 adds one flop to each word that carries CTRL, each on the clock leaf and in the scan chain of the register beside it, and the far length-3 rule beside the position register, and moves no cell of ECO 1. The gate that put REVISION bit 0 on prdata[0] is removed, since bit 1 takes the read now."
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 600
+
+[[goal]]
+figure = "die_area_um2"
+max = 83359
+
+# the CTRL word that the revision carries, and the APB inputs that it leaves unread
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_cdc.transfer_enable", "u_ctrl_cdc.transfer_far3_drop"]
+reason = "held CTRL word, ENABLE and FAR3_DROP, loaded into the core copy once the synchronized request is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["pprot", "pstrb[1]", "pstrb[2]", "pstrb[3]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB protection and the write data and strobes above CTRL bit 1, the highest writable bit of the ECO 2 revision"
