@@ -683,23 +683,31 @@ as the Interface chapter gives, but not how long the pin must stay low. The hist
 Late changes
 ------------
 
+Both changes are made after RTL freeze, each as a patch to the sources (``eco/eco1.patch``,
+``eco/eco2.patch``) and as a script that changes the routed database of the revision before it
+(``eco/eco1.tcl`` on the base, ``eco/eco2.tcl`` on ECO 1). Neither script moves a cell of its
+start. Each new cell stands at the centre of the pins it reaches and takes the nearest free site.
+
 ECO 1, longest tie
 ~~~~~~~~~~~~~~~~~~
 
 The base takes the literal on an exact tie between the literal step and the best candidate, and
 the lowest-index candidate on a tie between candidates. ECO 1 takes the longest tied match instead.
-In E2 the best candidate is the eligible candidate with the least m(i), then the greatest length,
-then the lowest index. In E3 the literal is taken only when its step costs strictly less than the
-best candidate's.
+Over E2 and E3 the best candidate is the eligible candidate with the least m(i), then the greatest
+length, then the lowest index. In E3 the literal is taken only when its step costs strictly less
+than the best candidate's.
 
 The base minimum is a tree of ``lzp_min_node`` instances (``g_min[0].u_min``, ``g_min[1].u_min``
 and ``u_min_root`` in ``u_dp``), each with a tie-break input ``tie_take_a`` that its a-side (lower
 indices) wins on equal cost. The base ties it to 1. ECO 1 drives it from a comparison of the two
 lengths (a wins when its length is at least b's), and ties ``tie_take_a`` of ``u_literal_a`` and
 ``u_literal_b`` to 0, so that the literal wins only when it is strictly cheaper than both inputs of
-the root. The plan estimated about 110 cells for the five nodes of a six-way minimum, against the
-limit of 150. The patch has not been made yet. The instances are kept through synthesis, and E2
-and E3 must keep at least 120 ps of setup slack at the slow corner. REVISION reads 1.
+the root. The instances are kept through synthesis, so the script finds the one pin inside each
+node that reads ``tie_take_a``. Each comparison of two 8-bit lengths a and b takes the QN outputs
+of their registers, which hold the complements, and forms ~b + a + 1 in a ripple of carries: an
+inverter on each bit of a, an OR gate for bit 0 and a majority gate for each further bit. REVISION
+reads 1, which a gate on the D input of ``prdata[0]`` adds for a read of address 0x00c. E2 and E3
+must keep at least 120 ps of setup slack at the slow corner.
 
 ECO 2, far length-3 rule
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,46 +715,16 @@ ECO 2, far length-3 rule
 ECO 2 adds CTRL bit 1, FAR3_DROP. A block whose copy of FAR3_DROP is 1 drops every candidate whose
 length after shortening is 3 and whose distance is over 4,096 (distance minus 1 of 4,096 or more).
 The rule sits in ``lzp_input`` after shortening, so one copy serves both passes. ECO 2 adds one
-flop to each word that carries CTRL: the register bit, the held copy of the crossing, the core
-copy and the block's copy taken with its first position. All are ordinary scan flops that join
-existing clock leaves and chains. The plan estimated the patch at about 50 cells, and it has not been
-made yet. REVISION reads 2, and ECO 2
-includes ECO 1.
-
-Sizing parameter
-----------------
-
-``NUM_CAND`` is the number of candidates per position, and any value from 4 to 6 is supported. It
-sets the number of window copies (``NUM_CAND``), the candidate-bank macros per bank (3 for 4
-candidates, 4 for 5 or 6), the match-cost datapaths and the minimum tree. The input word keeps six
-candidate fields, and fields at and above ``NUM_CAND`` are ignored. Throughput does not depend on
-it.
-
-The design is built with ``NUM_CAND`` = 4, the setting that comes nearest to 47,000 standard
-cells after synthesis at the slow corner (runs/num_cand.rst).
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``NUM_CAND``
-     - Cells
-     - Cell area (um²)
-     - Macros
-   * - 6
-     - 49,981
-     - 6,714.4
-     - 20
-   * - 5
-     - 48,065
-     - 6,520.1
-     - 20
-   * - 4
-     - 47,522
-     - 6,408.5
-     - 16
-
-The count changes little with the setting, because the Huffman builder (about 26,000 cells) and
-the cost tables (about 10,000) do not depend on it.
+flop to each word that carries CTRL: the register bit (``u_apb.ctrl_far3_drop``), the held copy of
+the crossing (``u_ctrl_cdc.transfer_far3_drop``), the core copy (``u_ctrl_cdc.core_far3_drop``)
+and the block's copy taken with its first position (``u_input.far3_block``). Each has the reset
+and load of the bit beside it, joins that bit's clock leaf and follows it in its scan chain. The
+register bit is loaded from ``pwdata[1]`` itself, which APB holds through the access phase, so it
+needs no input register. In the netlist the rule clears the D input of a candidate's valid bit in
+the position register when that register loads, the block's copy is set, the D inputs of the
+candidate's shortened length minus 3 are all 0, and a bit of its distance minus 1 from bit 12 up
+is set. REVISION reads 2 and CTRL bit 1 reads back, both on ``prdata[1]``, and ECO 2 includes
+ECO 1.
 
 Outline
 -------
