@@ -6,8 +6,8 @@ concrete cases through it by hand and with small cycle models of the block sched
 below is a fault shown by a failing case, with its resolution and the test, assertion or flow run
 that covers it. Findings 13 and 14 came from a second reading after the first fixes. Bench runs are
 named by their ``+test`` argument, and assertions by their message. Every bench run passes on the
-RTL with ``NUM_CAND`` = 4. The ECO revisions, the scan shift simulation and the sign-off checks
-named below have not been run yet.
+RTL with ``NUM_CAND`` = 4. The sign-off checks named below ran in the whole sign-off of the base
+(runs/signoff_fourth.rst), and the scan shift simulation in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,8 @@ Review of the changes
      - minor
      - E2 and E3 slack is measured on the placed four-candidate design, with the trial ECO 1
        patch counted.
-     - runs/eco1_trial.rst (not run yet)
+     - runs/eco1_trial.rst; on the ECO 1 layout the length compares feed paths with 317 to 359 ps
+       of setup slack (runs/eco_first.rst)
    * - 18. The walk length was given as n + 9 from the first read in one place and n + 8 in others.
      - minor
      - n + 8 from the first read, n + 9 from ``dp_start``, as the unit bench measures.
@@ -207,3 +208,55 @@ Review of the changes
      - Performance only. The description is corrected below the waits table of the
        specification.
      - long_stall
+
+Findings of the layout and the ECOs
+-----------------------------------
+
+The whole sign-offs and the project's own checks of the routed design found the following, and
+the ECO revisions were read against the requirements and the specification in the same way as
+the changes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 34 23
+
+   * - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - 22. In scan mode the reset synchronizers pass the pins through, and the ready outputs were
+       gated by that bypassed reset, so ``rst_n`` reached ``cand_ready`` through logic alone and
+       missed the shift mode's output budget by 1.65 ns.
+     - major
+     - The ready outputs are gated by each synchronizer's clocked second stage, which equals the
+       bypassed reset in functional mode.
+     - sign-off ``slack`` in shift mode
+   * - 23. A feed point between two M8 crossings reaches the grid, in the drop analysis, only
+       through the M9 strap up to the crossing above it, which added 23 mV to every VSS cell.
+     - major
+     - Feed points stand on crossings of their own net's straps, M8 and M9 are twice as dense,
+       and each memory has its own M5 straps.
+     - sign-off ``ir``; runs/signoff_third.rst
+   * - 24. Memory clock pins hung on the nearest register leaf after the tree was built put 162 ps
+       of slew on that leaf and made the greedy histogram the latest clock sink.
+     - major
+     - Each memory's clock pins have their own buffer, a sink of the tap of the region that the
+       memory stands in.
+     - sign-off ``clocks``; the project's clock check
+   * - 25. The literal nodes stand in the box of the six-way minimum but were not padded, so the box
+       reached 61.5% density, over the 60% kept for the ECOs.
+     - minor
+     - The literal nodes are padded too, by two thirds of each cell's width a side.
+     - the layout check in CI and in ``make signoff``
+   * - 26. ECO 2 loads CTRL bit 1 from ``pwdata[1]`` itself, while bit 0 passes an input register,
+       so the two bits are loaded from different cycles of the same access.
+     - minor
+     - Kept. APB holds ``pwdata`` through the access phase, so both cycles carry the same data,
+       and the rule of one flop for each CTRL word holds.
+     - ECO 2 bench run apb; ECO 2 unit bench of the APB registers
+   * - 27. The RTL assertions are enabled by the synchronized reset, which is itself random before
+       the reset pin is sampled, so from a random start state an assertion can fire in the first
+       cycles (min_reset at seed 45 with the simulator's seeds 2 and 3).
+     - minor
+     - Open. The sign-off's run of min_reset with a random start passes at its own seed.
+     - min_reset

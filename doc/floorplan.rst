@@ -119,7 +119,8 @@ Clock
 buffers runs on M6 along the south band to its centre, and on M7 up the aisle to its north end.
 From the trunk's north end, branches run on M6 over the strips to their clock pins along the north
 edge, and from the band centre east and west along the band. The tree builder works below the
-trunk's taps, and the macros' clock pins hang on the register tree. The longest path from the pin
+trunk's taps. Each macro's clock pins have a buffer of their own beside the macro, and the tree
+builder balances that buffer's input with the registers of its region. The longest path from the pin
 runs to the clock pin of the outermost candidate strip, about half the core width along the band,
 the core height up the aisle and half the width again over the strips, or about 570 um for a core
 of 315 x 252 um.
@@ -157,75 +158,49 @@ Power grid
      - vertical
      - straps over the standard-cell area
      - 0.12
-     - 12.0
+     - 5.4
    * - M5
      - vertical
      - straps over each macro, reaching its M4 supply stripes
      - 0.12
-     - 4.0
+     - 1.08
    * - M6
      - horizontal
      - straps over the whole core
      - 0.288
-     - 12.0
+     - 5.4
    * - M7
      - vertical
      - straps, shared with signals
-     - 0.384
-     - 24.0
+     - 0.544
+     - 10.8
    * - M8
      - horizontal
      - power only
      - 1.6
-     - 10.0
+     - 12.5
    * - M9
      - vertical
      - power only, feed points
      - 1.6
-     - 10.0
+     - 12.5
 
-The macro straps at 4 um put at least two straps of each net over the narrowest macro (8.36 um).
-The chip's feed is modelled as points on a 50 um pitch on each net's M9 straps, an assumption for chip integration to confirm.
+The macro straps at 1.08 um put seven straps of each net over the narrowest macro (8.36 um).
+The chip's feed is modelled as points on a 50 um pitch for each net, VSS offset from VDD by half a
+pitch in both directions, and each point stands where an M9 strap of its net crosses an M8 strap
+of the same net. This is an assumption for chip integration to confirm.
 
 IR budget
 ~~~~~~~~~
 
 Static IR drop is analysed at the typical corner (0.7 V) with the workload's power, and each net
 may drop 3%, that is 21 mV. The 16 macros draw 64 mW, 6 mW for each ``fakeram7_2048x39`` and 2 mW
-for each smaller macro, or 91 mA. The grid is sized for up to 40 mW in the standard cells, an
-allowance that the workload's figure replaces, so each net carries at most 149 mA. The densest
-load is over a strip group, 24 mW or 34.3 mA. The segment estimates below were made for the plan's
-20 macros, with 42.9 mA over a group of five strips, and are kept as an upper bound.
+for each smaller macro, or 91 mA, and the standard cells draw the rest of the workload's power.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Path
-     - Estimated drop (mV)
-   * - M9 and M8
-     - from the feed points across the 50 um cell (sheet resistance of 0.1 ohm/sq assumed)
-     - 2
-   * - M7
-     - 10 um strap segments between M8 straps, 0.6 mA each
-     - 1
-   * - M6
-     - 24 um strap segments between M7 straps, 0.7 mA each
-     - 3
-   * - M5
-     - 12 um strap segments over the macros, 0.1 mA each
-     - 1
-   * - Vias and pins
-     - stacked vias to the macro stripes and cell rails
-     - 1
-   * - Total
-     -
-     - 8, against 21
-
-Each segment estimate is the segment's current times its resistance divided by 8, for a load
-spread evenly and fed from both ends, using the kit's resistance per micron of M5 to M7. The
-estimate leaves more than half of the budget in reserve for the uneven load of the real
-placement. The IR figure of record will be the one from the sign-off run on the routed design,
-with the power from the workload's activity, and it rests on typical-only SRAM power figures. The
-design has not been routed yet, so clock tree, routing, IR drop and sign-off figures do not exist
-yet.
+The sign-off analysis takes 0.4 ohm/sq for M8 and M9, and it joins a stretch of M9 strap only to
+the M8 crossing above it. A feed point between two crossings therefore reaches the grid through
+up to 25 um of strap, which added about 23 mV to the whole VSS net of the first routed grid. The
+feed points now stand on crossings, and M8 and M9 are twice as dense as first built. The worst
+drop is at the window memories in the south band, which the DP engine's logic surrounds. The
+figures of record are those of the last whole sign-off (runs/signoff_third.rst). They rest on the
+specification's memory power, so they are estimates.

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Timing is at the slow corner with ideal clocks, uncertainty and derates; area is the standard
-cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAND`` = 6 and
-30,186 um2 for the 16 of ``NUM_CAND`` = 4. No run has been routed yet, so no DRC count exists.
+Timing is setup slack at the slow corner, with ideal clocks up to placement and the built tree
+after it, with uncertainty and derates; hold is at the fast corner; routed figures are the flow's
+own, after extraction. Area is the standard cells' (taps aside) beside the macros, 37,521 um2 for
+the 20 macros of ``NUM_CAND`` = 6 and 30,186 um2 for the 16 of ``NUM_CAND`` = 4. The DRC column
+counts the router's violations; the kit's deck runs in the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +98,36 @@ cells' (taps aside) beside the macros, 37,521 um2 for the 20 macros of ``NUM_CAN
      - 0
      - 0
      - 8,377.7
+   * - frozen RTL, bumps on strap crossings, denser top grid, memory clock buffers
+       (``signoff_third.rst``)
+     - GDS; whole sign-off PASS; layout check fails (minimum at 61.7%)
+     - +168.1
+     - 0
+     - +15.2 fast
+     - 0
+     - 0
+     - 8,260.3
+   * - minimum's literal nodes padded, memory buffers on their body's tap (``signoff_fourth.rst``)
+     - GDS; whole sign-off and own checks
+     - +134.3
+     - 0
+     - +15.6 fast
+     - 0
+     - 0
+     - 8,288.1
+   * - ECO 1 on that database (``eco_first.rst``)
+     - GDS; 55 cells added, 5 removed, none moved
+     - +134.3
+     - 0
+     - +15.6 fast
+     - 0
+     - 0
+     - not reported
+   * - ECO 2 on ECO 1's database (``eco_first.rst``)
+     - GDS; 51 cells added, 1 removed, none moved
+     - +134.3
+     - 0
+     - +15.6 fast
+     - 0
+     - 0
+     - not reported

@@ -10,39 +10,55 @@ macros.
 
 ![Placed design](doc/images/placement.png)
 
-The picture shows the placed design (`runs/placement_num_cand4.rst`): the candidate and choice
-strips in the north, the centre aisle with the input stage and greedy pass, and the south band
-with the DP engine between its four window memories, the Huffman builder beside its two work
+The picture shows the placed base revision (`runs/signoff_fourth.rst`): the candidate and
+choice strips in the north, the centre aisle with the input stage and greedy pass, and the south
+band with the DP engine between its four window memories, the Huffman builder beside its two work
 memories, and the output stages.
 
 ## Status
 
-The design is not signed off. The base revision is routed to GDS and has run through the whole
-sign-off twice (`runs/signoff_first.rst`, `runs/signoff_second.rst`); what still fails is listed
-with its figure in `signoff/pending`: shift-mode timing of the reset pins, clock-pin slew at the
-typical corner, static IR drop, and the project's clock check on the committed flow's layout. The two ECO revisions have not been started.
+The base revision is signed off: the whole sign-off of `runs/signoff_fourth.rst` gave SIGNOFF
+PASS, and the project's own checks of `make signoff` passed on the same layout. ECO 1 and ECO 2
+are built as scripts on the routed databases (`runs/eco_first.rst`); their whole sign-offs are
+recorded in the ECO table below. `signoff/pending` holds no open item.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | bench run workload |
-| Standard cells after synthesis | about 47,000 | 46,740 at placement, 48,034 as sign-off counts them | `runs/placement_num_cand4.rst`, sign-off `size` |
-| Setup slack, slow corner, routed and extracted | 0 or better | +149.4 ps | `make final`, `runs/signoff_first.rst` |
-| Hold slack, fast corner, routed and extracted | 0 or better | +16.5 ps | `make final` |
-| Setup slack after placement, ideal clocks | -62 ps or better | +142.3 ps | `runs/placement_num_cand4.rst` |
-| Clock skew, slow corner | 80 ps at most | 55.6 ps signed-off layout, 81.0 ps committed flow | `make clock-check`, `runs/signoff_second.rst` |
-| Clock insertion from the pin, slow corner | 350 ps at most | 319.8 ps signed-off layout, 351.6 ps committed flow | `make clock-check`, `runs/signoff_second.rst` |
-| Clock-pin slew, typical corner | 60 ps at most | 82.0 ps, 35 of 8,281 pins over | sign-off `clocks` |
-| Utilization at the floorplan | 46% | 46.0% | `runs/placement_num_cand4.rst` |
-| Aspect ratio | 1.25:1 | 1.25:1, core 317.57 x 254.07 um | `runs/placement_num_cand4.rst` |
-| SLVT share | 25% at most | 1.1% after routing | `make final` |
-| E2 and E3 setup slack for ECO 1 | 120 ps at least | +529.0 ps, +260.4 ps after placement | `runs/placement_num_cand4.rst` |
-| ECO 1 trial patch | 150 cells at most | 87 cells | `runs/eco1_trial.rst` |
+| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | sign-off `goals` |
+| Standard cells after synthesis | about 47,000 | 47,998 (47,937 as sign-off counts them) | synthesis, sign-off `size` |
+| Setup slack, slow corner, routed and extracted | 0 or better | +132.9 ps | sign-off `slack`, `runs/signoff_fourth.rst` |
+| Hold slack, fast corner, routed and extracted | 0 or better | +12.9 ps | sign-off `slack` |
+| Shift-mode timing | 0 or better | +307.7 ps setup, +12.9 ps hold | sign-off `slack` |
+| Setup slack after placement, ideal clocks | -62 ps or better | +206.8 ps | `make place` |
+| Clock skew, slow corner | 80 ps at most | 54.2 ps | `make clock-check` |
+| Clock insertion from the pin, slow corner | 350 ps at most | 260.1 to 314.2 ps | `make clock-check` |
+| Clock-pin slew, typical corner | 60 ps at most | 24.9 ps | sign-off `clocks` |
+| Utilization at the floorplan | 46% | 46.0% | layout check |
+| Aspect ratio | 1.25:1 | 1.25:1, core 317.952 x 254.340 um | layout check |
+| Die area (frozen outline) | 83,359 um2 at most | 83,358.9 um2 | sign-off `goals` |
+| SLVT share | 25% at most | 1.4% after routing | `make final` |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop | 3% a rail | 4.57% VDD, 10.2% VSS (estimate, memory power from the specification) | sign-off `ir`, `runs/signoff_second.rst` |
-| Shift-mode timing | 0 or better | -1.65 ns, reset pins through the scan bypass to two ready outputs | sign-off `slack` |
-| Power on the workload | | 125.62 mW (estimate for the memories) | sign-off `power`, `runs/signoff.csv` |
-| Line and branch coverage | 90% | pass | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 4 survivors | `runs/mutants_first.rst` |
+| Static IR drop | 3% a rail | 2.20% VDD, 2.36% VSS (estimate, memory power from the specification) | sign-off `ir` |
+| Power on the workload | | 125.6 mW (estimate for the memories) | sign-off `power` |
+| Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 100% (4 survivors, `runs/mutants_first.rst`) | sign-off `mutants` |
+
+## ECO revisions
+
+Each ECO is a patch to a copy of the sources (`eco/eco1.patch`, `eco/eco2.patch`, RTL and bench)
+and a script on the routed database of the revision before it (`eco/eco1.tcl` on the base,
+`eco/eco2.tcl` on ECO 1). `make eco1` and `make eco2` build them, and each signs off with its own
+configuration (`signoff/einbeck_lzp_eco1.toml`, `signoff/einbeck_lzp_eco2.toml`), which freezes
+the ports, clock tree, pins, outline and placement of its start.
+
+| Target | Required | ECO 1 | ECO 2 |
+|---|---|---|---|
+| Cells added | 150 at most | 55 | 51, 4 of them flops |
+| Cells of the start moved | 600 at most | 0 | 0 |
+| Cells removed | | 5 tie cells | 1 |
+| E2 and E3 setup slack | 120 ps at least | +359.2 ps through the length compares, +260.6 ps in E3 | |
+| Setup and hold slack, flow's extraction | 0 or better | +134.3 ps, +15.6 ps | +134.3 ps, +15.6 ps |
+| Whole sign-off | SIGNOFF PASS | ECO1_VERDICT | ECO2_VERDICT |
 
 ## RTL freeze
 
@@ -75,7 +91,8 @@ later netlist. The sign-off configuration holds the die area as a goal on `die_a
 | `flow/` | layout scripts, floorplan through GDS |
 | `scripts/` | the layout check, the clock check and the scan chain tracer |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the limits of the specification, and the open items |
+| `eco/` | the ECO patches and the scripts that make them on the routed databases |
+| `signoff/` | the sign-off configurations of the base and both ECOs, and the limits of the specification |
 | `doc/` | the specification, interface, floorplan, microarchitecture and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -87,11 +104,14 @@ the macro model test, the reference model's self-test, `signoff run signoff/einb
 the equivalence check of that netlist against the RTL, the early sign-off on the placed design,
 and the layout check. It takes about 12 minutes.
 
-`make signoff` builds the layout to GDS, runs the whole sign-off and then the project's own
-checks: the clock check, the scan shift simulation through all 17 chains, the four-state reset
-simulation of the final netlist, and the layout check. Other targets: `make synth`, `make place`,
-`make cts`, `make route`, `make final`, `make gds`, `make picture`. All build output goes to
-`build/`, which is best made a link to a folder outside the checkout.
+`make signoff` signs off the base and both ECO revisions in turn. For each it builds the layout
+to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
+shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
+and for the base the layout check. `make handoff` writes the hand-off views of the base (GDS,
+netlist, SPEF, the SDC of both modes, a LEF abstract and a timing model at the slow and fast
+corners) to `build/einbeck_lzp/handoff`. Other targets: `make synth`, `make place`, `make cts`,
+`make route`, `make final`, `make gds`, `make picture`, `make eco1`, `make eco2`. All build output
+goes to `build/`, which is best made a link to a folder outside the checkout.
 
 ## Tools
 
