@@ -63,3 +63,21 @@ On the base layout before the last padding change, the sign-off's equiv check pa
 revisions against the resynthesized patched RTL, and frozen passed on ECO 2. The equivalence tool
 of the flow, run on ECO 1's final netlist against the patched RTL, ended undecided when its budget
 of 1,500 s ran out, so the revisions rest on the sign-off's equiv and rtl checks.
+
+ECO 1 sign-off
+--------------
+
+``make eco1-signoff SIGNOFF_ARGS=--record`` ran the whole sign-off of
+``signoff/einbeck_lzp_eco1.toml`` on the layout above, then the project's own checks. The verdict
+was SIGNOFF PASS with 29 checks passed (antenna, rebuilt, levels, faults and record not
+applicable). The rtl check proved the final netlist equal to the patched RTL, and the bench ran
+every run at REVISION 1. The clock, scan shift and four-state reset checks passed::
+
+    frozen placement       0 changes (the removed tie cells are listed as exceptions)
+    goals cells_added      55 (at most 150)
+    goals cells_moved      0 (at most 600)
+    slack setup/func/SS    0.13278 ns (at least 0)
+    slack hold/func/FF     0.012916 ns (at least 0)
+    ir drop/VSS            2.3571 % (at most 3)
+    mutants control        95 % (at least 70), 19 of 20 caught
+    SIGNOFF PASS einbeck_lzp_eco1: 29 passed

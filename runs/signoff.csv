@@ -16,3 +16,20 @@ einbeck_lzp,setup_slack_ns,0.132904
 einbeck_lzp,synth_cells,47998
 einbeck_lzp,timed_endpoints,35918
 einbeck_lzp,wire_length_um,413386
+einbeck_lzp_eco1,bench_block_cycles,2290
+einbeck_lzp_eco1,bench_hold_block_cycles,2512
+einbeck_lzp_eco1,bench_latency_block_cycles,2294
+einbeck_lzp_eco1,bench_tokens_ahead,619
+einbeck_lzp_eco1,cell_area_um2,8292.61
+einbeck_lzp_eco1,core_area_um2,80867.9
+einbeck_lzp_eco1,die_area_um2,83358.9
+einbeck_lzp_eco1,excepted_endpoints,1770
+einbeck_lzp_eco1,exceptions,16
+einbeck_lzp_eco1,hold_slack_ns,0.012916
+einbeck_lzp_eco1,max_delays_ns,1.25
+einbeck_lzp_eco1,period_ns,1.25
+einbeck_lzp_eco1,power_mw,125.651
+einbeck_lzp_eco1,setup_slack_ns,0.132784
+einbeck_lzp_eco1,synth_cells,47914
+einbeck_lzp_eco1,timed_endpoints,35918
+einbeck_lzp_eco1,wire_length_um,413669

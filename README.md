@@ -19,8 +19,8 @@ memories, and the output stages.
 
 The base revision is signed off: the whole sign-off of `runs/signoff_fourth.rst` gave SIGNOFF
 PASS, and the project's own checks of `make signoff` passed on the same layout. ECO 1 and ECO 2
-are built as scripts on the routed databases (`runs/eco_first.rst`); their whole sign-offs are
-recorded in the ECO table below. `signoff/pending` holds no open item.
+are built as scripts on the routed databases (`runs/eco_first.rst`), and the ECO table below gives
+the verdict of each whole sign-off. `signoff/pending` holds no open item.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ the ports, clock tree, pins, outline and placement of its start.
 | Cells removed | | 5 tie cells | 1 |
 | E2 and E3 setup slack | 120 ps at least | +359.2 ps through the length compares, +260.6 ps in E3 | |
 | Setup and hold slack, flow's extraction | 0 or better | +134.3 ps, +15.6 ps | +134.3 ps, +15.6 ps |
-| Whole sign-off | SIGNOFF PASS | ECO1_VERDICT | ECO2_VERDICT |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, own checks pass | ECO2_VERDICT |
 
 ## RTL freeze
 
