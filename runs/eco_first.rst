@@ -81,3 +81,11 @@ every run at REVISION 1. The clock, scan shift and four-state reset checks passe
     ir drop/VSS            2.3571 % (at most 3)
     mutants control        95 % (at least 70), 19 of 20 caught
     SIGNOFF PASS einbeck_lzp_eco1: 29 passed
+
+The mutants check drew a different sample on the patched sources. Besides the four survivors of
+the base's draw (``mutants_first.rst``), one control mutant survived: the condition
+``load_word == 3'(symbol / 5)`` held true when ``lzp_huff_dist`` writes a used flag. The
+histogram's distance counts arrive in six words in order, and the used flags of the symbols in
+the last word are written last in any case, so if the mutation falls on those symbols the flags
+end with their right values. That reading of the code was not checked by a run, and no bench was
+changed for it, so it stays a listed survivor.
