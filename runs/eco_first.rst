@@ -89,3 +89,21 @@ histogram's distance counts arrive in six words in order, and the used flags of 
 the last word are written last in any case, so if the mutation falls on those symbols the flags
 end with their right values. That reading of the code was not checked by a run, and no bench was
 changed for it, so it stays a listed survivor.
+
+ECO 2 sign-off
+--------------
+
+``make eco2-signoff SIGNOFF_ARGS=--record`` ran the whole sign-off of
+``signoff/einbeck_lzp_eco2.toml`` on ECO 2's layout, then the project's own checks. The verdict
+was SIGNOFF PASS with 29 checks passed. The crossings check found the new held copy of FAR3_DROP
+qualified like ENABLE's, the rtl check proved the final netlist equal to the patched RTL, and the
+bench ran every run at REVISION 2. The clock check read 260.1 to 316.3 ps and 56.3 ps of skew, and
+the scan shift passed through all 17 chains with the four new flops (8,281 flops)::
+
+    frozen clock_tree      0 changes (the four new flops are listed as exceptions)
+    goals cells_added      51 (at most 150)
+    goals cells_moved      0 (at most 600)
+    slack setup/func/SS    0.13384 ns (at least 0)
+    slack hold/func/FF     0.013019 ns (at least 0)
+    mutants control        100 %, 20 of 20 caught
+    SIGNOFF PASS einbeck_lzp_eco2: 29 passed

@@ -56,9 +56,9 @@ the ports, clock tree, pins, outline and placement of its start.
 | Cells added | 150 at most | 55 | 51, 4 of them flops |
 | Cells of the start moved | 600 at most | 0 | 0 |
 | Cells removed | | 5 tie cells | 1 |
-| E2 and E3 setup slack | 120 ps at least | +359.2 ps through the length compares, +260.6 ps in E3 | |
+| E2 and E3 setup slack | 120 ps at least | +359.2 ps through the length compares, +260.6 ps in E3 | unchanged by ECO 2 |
 | Setup and hold slack, flow's extraction | 0 or better | +134.3 ps, +15.6 ps | +134.3 ps, +15.6 ps |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, own checks pass | ECO2_VERDICT |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, own checks pass | SIGNOFF PASS, 29 checks, own checks pass |
 
 ## RTL freeze
 
