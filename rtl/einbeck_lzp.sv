@@ -1,5 +1,5 @@
 module einbeck_lzp #(
-  parameter int NUM_CAND = 4
+  parameter int NUM_CAND = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -68,3 +68,10 @@ macro_mw = { fakeram7_2048x39 = 6.0, fakeregfile_128x64 = 2.0, fakeram_256x64 = 
 [[goal]]
 figure = "bench_block_cycles"
 max = 2300
+
+# outline at the starting utilization of 46% and 1.25:1, for six candidates: 20 macros of
+# 37,521 um2 and about 7,350 um2 of cells with scan flops give a core near 349 x 279 um and a
+# die near 353.5 x 283.7 um (100,280 um2); the ceiling allows 0.5% for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 100800

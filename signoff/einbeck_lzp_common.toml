@@ -57,10 +57,5 @@ reason = "held status word, loaded into the APB copy once the synchronized reque
 # inputs that the design does not read
 [[allow]]
 what = "unread_input"
-names = ["cand_data[104]", "cand_data[105]", "cand_data[106]", "cand_data[107]", "cand_data[108]", "cand_data[109]", "cand_data[110]", "cand_data[111]", "cand_data[112]", "cand_data[113]", "cand_data[114]", "cand_data[115]", "cand_data[116]", "cand_data[117]", "cand_data[118]", "cand_data[119]", "cand_data[120]", "cand_data[121]", "cand_data[122]", "cand_data[123]", "cand_data[124]", "cand_data[125]", "cand_data[126]", "cand_data[127]", "cand_data[128]", "cand_data[129]", "cand_data[130]", "cand_data[131]", "cand_data[132]", "cand_data[133]", "cand_data[134]", "cand_data[135]", "cand_data[136]", "cand_data[137]", "cand_data[138]", "cand_data[139]", "cand_data[140]", "cand_data[141]", "cand_data[142]", "cand_data[143]", "cand_data[144]", "cand_data[145]", "cand_data[146]", "cand_data[147]", "cand_data[148]", "cand_data[149]", "cand_data[150]", "cand_data[151]"]
-reason = "candidates 4 and 5 of the input word, which NUM_CAND = 4 ignores"
-
-[[allow]]
-what = "unread_input"
 names = ["cand_data[153]", "cand_data[154]", "cand_data[155]", "cand_data[156]", "cand_data[157]", "cand_data[158]", "cand_data[159]"]
 reason = "reserved bits of the candidate word"

@@ -4,7 +4,7 @@ module einbeck_lzp_tb;
 
   import lzp_tb_pkg::*;
 
-  localparam int NUM_CAND = 4;
+  localparam int NUM_CAND = 6;
   localparam int TOKEN_BOUND = 900;
   localparam int CLEN_BEATS = 20;
   localparam int FILL_COMPLETIONS = 2;
