@@ -55,8 +55,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # rst_n and presetn stay asynchronous in shift. They reach the registers through the
 # synchronizers' bypass and also the APB domain's copy of the core reset, so they take the
-# bound of a crossing, and no hold check, as in functional mode. Through the bypass they also
-# gate cand_ready and pready, and the bound then misses on those two paths.
+# bound of a crossing, and no hold check, as in functional mode. cand_ready and pready are
+# gated by the synchronizers' clocked stage, so no path runs from either pin to an output.
 set_input_delay {*}$core_ref 0 [get_ports rst_n]
 set_input_delay {*}$apb_ref 0 [get_ports presetn]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
