@@ -2,7 +2,7 @@ Einbeck-LZP
 ===========
 
 Einbeck-LZP is the two-pass optimal Deflate parser of one compression engine, a flat ASAP7 block
-with 16 SRAM macros at 800 MHz.
+with 20 SRAM macros at 800 MHz.
 
 * `Specification <specification.rst>`_
 * `Interface <interface.rst>`_

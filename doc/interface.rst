@@ -210,9 +210,8 @@ Field bits    Field
 ============  ===========================================================================
 
 A block ends after 2,048 positions, or earlier at a position with the stream-last bit set. The
-next position starts a new block. Candidates 4 and 5 are ignored, because the design is built with
-``NUM_CAND`` = 4. A candidate that runs
-past the end of a 2,048-position block is shortened, and the Specification chapter gives the rule.
+next position starts a new block. A candidate that runs past the end of a 2,048-position block is
+shortened, and the Specification chapter gives the rule.
 In the last block of a stream no candidate may run past the last position. If one does, the
 tokens still form a legal parse of the block, but the parse may not be the cheapest.
 

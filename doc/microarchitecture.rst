@@ -2,7 +2,7 @@ Microarchitecture
 =================
 
 This chapter fixes the units of ``einbeck_lzp``, their ports and the protocols between them. Every
-unit is one module in ``rtl/``. Widths use ``NUM_CAND`` (4 in the design as built) and the constants of
+unit is one module in ``rtl/``. Widths use ``NUM_CAND`` (6 in the design as built) and the constants of
 ``lzp_pkg``. All core units run on ``clk`` and take the synchronized core reset ``rst_n``, which is
 synchronous and active low. The APB units run on ``pclk`` with the synchronized APB reset. A pulse
 is high for exactly one cycle.
@@ -38,7 +38,7 @@ Unit list
    * - ``lzp_cost``
      - two cost-table banks in flops
    * - ``lzp_dp``
-     - DP walk, one window copy per candidate (four), choice writes
+     - DP walk, one window copy per candidate (six), choice writes
    * - ``lzp_min_node``
      - one comparator node of the minimum or of the literal compare, with a tie-break input
    * - ``lzp_cand_store``
@@ -61,8 +61,8 @@ Unit list
 Word formats inside the block
 -----------------------------
 
-Candidate bank word (``CAND_BITS = 8 + 24 * NUM_CAND``, 104 bits, stored over
-``CAND_MACROS = ceil(CAND_BITS / 39)`` macros, 3 a bank). Bits 7 to 0 hold the literal and bits
+Candidate bank word (``CAND_BITS = 8 + 24 * NUM_CAND``, 152 bits, stored over
+``CAND_MACROS = ceil(CAND_BITS / 39)`` macros, 4 a bank). Bits 7 to 0 hold the literal and bits
 ``8 + 24i + 23`` to ``8 + 24i`` candidate ``i`` as in the input word, after shortening. Bank word
 bits above ``CAND_BITS`` are written as zero. Macro ``m`` of a bank stores bank word bits
 ``39m + 38`` to ``39m``.

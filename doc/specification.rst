@@ -6,9 +6,8 @@ search engine as positions, each with its literal byte and candidate matches, an
 for every block of 2,048 positions the sequence of literals and matches with the lowest cost in
 bits. It sends that sequence as tokens, followed by the block's final Huffman code lengths. The
 costs come from a first, greedy parse of the same block. The design is one flat level,
-``einbeck_lzp``, in ASAP7 with 16 SRAM macros, and runs at 800 MHz at the slow corner. The input
-word has room for six candidates, and the design is built with ``NUM_CAND`` = 4, so it uses
-candidates 0 to 3 and ignores candidates 4 and 5.
+``einbeck_lzp``, in ASAP7 with 20 SRAM macros, and runs at 800 MHz at the slow corner. The design
+is built with ``NUM_CAND`` = 6 and scores all six candidates of the input word.
 
 The ports, word formats at the ports, registers and ordering rules are given in the Interface
 chapter, and the units and their protocols in the Microarchitecture chapter.
@@ -26,8 +25,9 @@ Candidate shortening
 
 Each candidate is shortened once, as its position is accepted, and both passes see the result. A
 valid candidate of length L at index p with L > 2,048 - p gets length 2,048 - p. If that length is
-below 3, the valid bit is cleared and the other fields are kept. Candidates 4 and 5 are ignored. With ECO 2 and the block's FAR3_DROP set, a valid candidate whose length after
-shortening is 3 and whose distance is over 4,096 is then dropped as well.
+below 3, the valid bit is cleared and the other fields are kept. With ECO 2 and the block's
+FAR3_DROP set, a valid candidate whose length after shortening is 3 and whose distance is over
+4,096 is then dropped as well.
 
 Shortening uses the full block size, because the input stage does not know that a block will end
 early. A candidate of a stream's last block may therefore still run past that block's last
@@ -368,9 +368,9 @@ Memories
 =====================  ============================  =========  ===================================
 Memory                 Macro                         Count      Use
 =====================  ============================  =========  ===================================
-Candidate banks 0, 1   ``fakeram7_2048x39``          2 x 3      one word per position, by parity
+Candidate banks 0, 1   ``fakeram7_2048x39``          2 x 4      one word per position, by parity
 Choice banks 0, 1      ``fakeram7_2048x39``          2 x 1      one choice per position, by parity
-Windows                ``fakeregfile_128x64``        4          recent costs, one copy per candidate
+Windows                ``fakeregfile_128x64``        6          recent costs, one copy per candidate
 Greedy histogram       ``fakeregfile_128x64``        1          greedy counts, two halves
 Final histogram        ``fakeregfile_128x64``        1          traceback counts, two halves
 Builder work memories  ``fakeram_256x64``            2          histogram copy and node queue
@@ -384,12 +384,13 @@ design never relies on one.
 Candidate banks
 ~~~~~~~~~~~~~~~
 
-A bank word has ``CAND_BITS`` = 8 + 24 x ``NUM_CAND`` bits (104 for four candidates) and is spread
-over ceil(``CAND_BITS`` / 39) macros (3 for four candidates, 117 bits). Bits 7 to 0 hold the literal, and bits
-8 + 24i + 23 to 8 + 24i hold candidate i after shortening, as valid bit, length minus 3 and distance
-minus 1, in the order of the input word. Bits above ``CAND_BITS`` are written as zero. Macro m of a
-bank stores bits 39m + 38 to 39m. The address is the position index. The greedy pass writes
-positions 0 upward, and the DP walk reads them from n - 1 down to 0.
+A bank word has ``CAND_BITS`` = 8 + 24 x ``NUM_CAND`` bits (152 for six candidates) and is spread
+over ceil(``CAND_BITS`` / 39) macros (4 for six candidates, 156 bits). Bits 7 to 0 hold the
+literal, and bits 8 + 24i + 23 to 8 + 24i hold candidate i after shortening, as valid bit, length
+minus 3 and distance minus 1, in the order of the input word. Bits 152 to 155, above
+``CAND_BITS``, are written as zero. Macro m of a bank stores bits 39m + 38 to 39m. The address is
+the position index. The greedy pass writes positions 0 upward, and the DP walk reads them from
+n - 1 down to 0.
 
 Choice banks
 ~~~~~~~~~~~~
@@ -526,14 +527,17 @@ the read of position p is issued (``cr_en``), one cycle after ``dp_start`` for t
        and more) or zero (flagged), plus the match cost
    * - t + 6
      - E2
-     - first level of the minimum, two ``lzp_min_node`` instances
-       (``g_min[0].u_min``, ``g_min[1].u_min``), each on two adjacent candidates with the lower
-       index on side a
+     - first two levels of the minimum, in ``lzp_min_node`` instances with the lower indices on
+       side a. The leaf nodes ``g_min[0].u_min``, ``g_min[1].u_min`` and ``g_min[2].u_min`` take
+       candidates 0 and 1, 2 and 3, and 4 and 5. ``g_min[3].u_min`` takes the outputs of
+       ``g_min[0]`` and ``g_min[1]``. Register the outputs of ``g_min[3]`` and ``g_min[2]``
+       (``e3_a_*``, ``e3_b_*``)
    * - t + 7
      - E3
-     - last node of the minimum (``u_min_root``), and cost[p + 1] plus the literal's cost compared
-       against both inputs of that node (``u_literal_a``, ``u_literal_b``). Register cost[p] and
-       the choice
+     - last node of the minimum (``u_min_root``), the best of candidates 0 to 3 on side a against
+       the better of 4 and 5 on side b, and cost[p + 1] plus the literal's cost compared against
+       both inputs of that node (``u_literal_a``, ``u_literal_b``). Register cost[p] and the
+       choice
    * - t + 8
      -
      - choice written to choice bank b (``ch_en``), cost[p] written to every window
@@ -543,9 +547,10 @@ the read of position p is issued (``cr_en``), one cycle after ``dp_start`` for t
 
 The literal is taken when it costs no more than either input of the root node, which is the same
 as one compare against the better of the two, so E3 gives the result of the rule in the Function
-section. The root node sits in E3 beside the literal compares because E2 had only 61 ps of setup
-slack with the six-candidate tree of three levels in it. The walk of an n-position block takes
-n + 8 cycles from the first read to ``dp_done``, and n + 9 from ``dp_start``.
+section. E2 holds two levels of nodes in series, and the root node sits in E3 beside the literal
+compares because E2 had only 61 ps of setup slack with all three levels of the tree in it. The
+walk of an n-position block takes n + 8 cycles from the first read to ``dp_done``, and n + 9 from
+``dp_start``.
 
 Loops
 ~~~~~
@@ -697,17 +702,35 @@ Over E2 and E3 the best candidate is the eligible candidate with the least m(i),
 length, then the lowest index. In E3 the literal is taken only when its step costs strictly less
 than the best candidate's.
 
-The base minimum is a tree of ``lzp_min_node`` instances (``g_min[0].u_min``, ``g_min[1].u_min``
-and ``u_min_root`` in ``u_dp``), each with a tie-break input ``tie_take_a`` that its a-side (lower
-indices) wins on equal cost. The base ties it to 1. ECO 1 drives it from a comparison of the two
-lengths (a wins when its length is at least b's), and ties ``tie_take_a`` of ``u_literal_a`` and
-``u_literal_b`` to 0, so that the literal wins only when it is strictly cheaper than both inputs of
-the root. The instances are kept through synthesis, so the script finds the one pin inside each
-node that reads ``tie_take_a``. Each comparison of two 8-bit lengths a and b takes the QN outputs
-of their registers, which hold the complements, and forms ~b + a + 1 in a ripple of carries: an
-inverter on each bit of a, an OR gate for bit 0 and a majority gate for each further bit. REVISION
-reads 1, which a gate on the D input of ``prdata[0]`` adds for a read of address 0x00c. E2 and E3
-must keep at least 120 ps of setup slack at the slow corner.
+The base minimum is a tree of ``lzp_min_node`` instances (``g_min[0].u_min`` to
+``g_min[3].u_min`` and ``u_min_root`` in ``u_dp``), each with a tie-break input ``tie_take_a`` that
+its a-side (lower indices) wins on equal cost. The base ties it to 1. ECO 1 drives it from a
+comparison of the two lengths (a wins when its length is at least b's), and ties ``tie_take_a`` of
+``u_literal_a`` and ``u_literal_b`` to 0, so that the literal wins only when it is strictly cheaper
+than both inputs of the root. The instances are kept through synthesis, so the script finds the one
+pin inside each node that reads ``tie_take_a``.
+
+Each comparison of two 8-bit lengths a and b takes the QN outputs of length registers, which hold
+the complements, and forms ~b + a + 1 in a ripple of carries: an inverter on each bit of a, an OR
+gate for bit 0 and a majority gate for each further bit. The leaf nodes ``g_min[0]`` to
+``g_min[2]`` compare the lengths of their two candidates in the registers that E1 loads
+(``e2_len_m3``). The inputs of ``g_min[3]`` are the outputs of two leaf nodes, so no register holds
+its lengths. Its compare is formed instead for each of the four pairs of candidates that can meet
+there (0 against 2, 0 against 3, 1 against 2 and 1 against 3), each from the registers that E1
+loads, and the selects of ``g_min[0]`` and ``g_min[1]`` choose one of the four. A compare of the
+selected lengths would sit in series after a leaf node, which takes about 410 ps. At the slow
+corner the tie path of the four-candidate design arrived at 851 ps, so that compare would arrive at
+about 1,260 ps, after the clock edge of 1,250 ps. The root's compare reads the registers that E2
+loads (``e3_a_len_m3``, ``e3_b_len_m3``). REVISION reads 1, which a gate on the D input of
+``prdata[0]`` adds for a read of address 0x00c. E2 and E3 must keep at least 120 ps of setup slack
+at the slow corner.
+
+The estimate for ECO 1 is about 114 cells, within the limit of 150. The three leaf compares take 16
+cells each. The four compares of ``g_min[3]`` take 8 cells each where an inverted operand of a leaf
+compare can be shared (candidates 0 and 2), and the compare of 1 against 3 needs 8 inverters of its
+own. Their 4:1 select takes about 3 cells, the root's compare 16, and the tie cells of the literal
+compares and the REVISION gates about 7. The figure stays an estimate until the ECO is
+rebuilt on the six-candidate base.
 
 ECO 2, far length-3 rule
 ~~~~~~~~~~~~~~~~~~~~~~~~
