@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 
 # The outline was fixed at RTL freeze from that synthesis (7,020.5 um2 of cells and
 # 30,185.7 um2 of macros at 46% and 1.25:1), so later netlists only report their utilization.
-set core_width 317.952
-set core_height 254.340
+set core_width 349.002
+set core_height 279.180
 set row_height 0.270
 
 # pins sit on the die edge, a few rows outside the core

@@ -194,26 +194,31 @@ foreach name $window_macros {
 }
 set windows_top [expr {$core_bottom + $band_margin + $window_rows * $window_height + ($window_rows - 1) * $stack_gap}]
 
-# greedy histogram at the south end of the aisle, above the windows, pins towards the
-# west group's choice strip and the greedy pass
+# both histograms on the centre line at the south end of the aisle, above the windows, where
+# the greedy pass and the traceback count into them and the builder reads them. The greedy
+# histogram is lower, pins west towards the builder, and the final histogram stands above it,
+# pins east towards the traceback. Side by side, they left the choice strips under 30 um of
+# aisle to face.
 set aisle_gap 8.1
+set histogram_gap 4.32
 lassign [macro_size $greedy_histogram] histogram_width histogram_height
-place_at $greedy_histogram [expr {$centre_x - $histogram_width / 2}] [expr {$windows_top + $aisle_gap}] R0
+set histogram_x [expr {$centre_x - $histogram_width / 2}]
+set histogram_y [expr {$windows_top + $aisle_gap}]
+place_at $greedy_histogram $histogram_x $histogram_y R0
+place_at $final_histogram $histogram_x [expr {$histogram_y + $histogram_height + $histogram_gap}] MY
 
 # builder work memories west of the windows, side by side at the foot of the band with
-# their pins facing each other across the builder's logic, and the final histogram east
-# of the windows, pins towards the traceback. A stack of the two work memories would reach
-# under the strips once the band is under about 95 um high.
+# their pins facing each other across the builder's logic. A stack of the two work memories
+# would reach under the strips once the band is under about 95 um high.
 set unit_width 40.0
 lassign [macro_size [lindex $work_macros 0]] work_width work_height
 set work_east_x [expr {$left_column - $unit_width - $work_width}]
 set work_x [expr {$work_east_x - $unit_width - $work_width}]
 place_at [lindex $work_macros 0] $work_east_x [expr {$core_bottom + $band_margin}] R0
 place_at [lindex $work_macros 1] $work_x [expr {$core_bottom + $band_margin}] MY
-place_at $final_histogram [expr {$right_column + $window_width + $unit_width}] [expr {$core_bottom + $band_margin}] R0
 
 # every macro of the band stays clear of the strips' rows
-foreach name [concat $work_macros $final_histogram] {
+foreach name $work_macros {
   set top [lindex [strip_box $name] 3]
   if {$top > $strip_bottom - 2 * $row_halo_y} {
     error [format "floorplan: %s reaches %.2f um, under the strips at %.2f um" $name $top $strip_bottom]
