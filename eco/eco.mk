@@ -2,7 +2,7 @@
 # equivalence check, and changes the routed database of the revision before it by script:
 # ECO 1 the base's, ECO 2 ECO 1's.
 
-ECO_SCRIPTS := eco/eco_start.tcl eco/eco_finish.tcl $(LATE_SCRIPTS)
+ECO_SCRIPTS := eco/eco_start.tcl eco/eco_finish.tcl flow/routed_setup.tcl $(LATE_SCRIPTS)
 eco1_PATCHES := eco/eco1.patch
 eco1_START := $(FINAL_DB)
 eco1_CHAINS := $(BUILD)/global_place/scan_chains.tsv

@@ -59,21 +59,8 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# detailed routing goes on from the wires that are left; its own check must end clean
-proc violation_count {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-  return $count
-}
-set violations -1
-for {set call 1} {$call <= 3 && $violations != 0} {incr call} {
-  file delete $eco_out/reports/route_drc.rpt
-  detailed_route -output_drc $eco_out/reports/route_drc.rpt -verbose 1
-  set violations [violation_count $eco_out/reports/route_drc.rpt]
-  puts "eco: $violations violations left by the router after call $call"
-}
+# detailed routing goes on from the wires that are left
+set violations [route_until_clean $eco_out/reports/route_drc.rpt eco]
 if {$violations > 0} { error "eco: the router left $violations violations, see $eco_out/reports/route_drc.rpt" }
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,14 +1,7 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
 read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { source $::env(LAYOUT_SETTINGS) }
-set_routing_layers -signal M2-M7 -clock M6-M7
+source [file join [file dirname [info script]] .. flow routed_setup.tcl]
 set block [ord::get_db_block]
 set eco_out $::env(ECO_OUT)
 set eco_name $::env(ECO_NAME)

@@ -24,7 +24,7 @@ $(CTS_DB): $(BUILD)/place/$(TOP).odb flow/cts.tcl $(LATE_SCRIPTS)
 
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(LATE_SCRIPTS)
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/routed_setup.tcl $(LATE_SCRIPTS)
 	mkdir -p $(BUILD)/route
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || (grep -h "^route:" $(BUILD)/route/route.log; tail -5 $(BUILD)/route/route.log; rm -f $@; exit 1)
 	grep -h "^route:" $(BUILD)/route/route.log

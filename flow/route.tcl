@@ -1,30 +1,12 @@
 source [file dirname [info script]]/corners.tcl
 
 read_db $build/cts/$design.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { source $::env(LAYOUT_SETTINGS) }
+source [file dirname [info script]]/routed_setup.tcl
 set block [ord::get_db_block]
 set reports $build/route/reports
 file mkdir $reports
 
-# signals on M2 to M7, the trunk and the tree's upper levels on M6 and M7; M8 and M9 carry
-# supply only
-set_routing_layers -signal M2-M7 -clock M6-M7
-
-# global route, judged before any detailed routing: a route that overflows stops here.
-# Both routers report one entry for each congested gcell or violation.
-proc violation_count {report} {
-  if {![file exists $report]} { return 0 }
-  set file [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-  return $count
-}
+# global route, judged before any detailed routing: a route that overflows stops here
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 set congested [violation_count $reports/congestion.rpt]
 puts "route: $congested overflowing gcells after global routing"
@@ -58,15 +40,7 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Detailed route, whose own check must end clean. A call that stops with violations left
-# keeps its wires, and a further call goes on from them.
-set violations -1
-for {set call 1} {$call <= 3 && $violations != 0} {incr call} {
-  file delete $reports/route_drc.rpt
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-  set violations [violation_count $reports/route_drc.rpt]
-  puts "route: $violations violations left by the router after call $call"
-}
+set violations [route_until_clean $reports/route_drc.rpt route]
 
 # the routed database and DEF are written before extraction, which a short would stop
 global_connect
