@@ -37,6 +37,7 @@ module einbeck_lzp #(
   logic apb_rst_n;
   logic core_rst_n_clocked;
   logic apb_rst_n_clocked;
+  logic core_checks_on;
 
   // register file and crossings
   logic        ctrl_enable;
@@ -156,7 +157,8 @@ module einbeck_lzp #(
     .rst_n_in (rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(core_rst_n),
-    .rst_n_clocked(core_rst_n_clocked)
+    .rst_n_clocked(core_rst_n_clocked),
+    .checks_on(core_checks_on)
   );
 
   lzp_reset_sync u_apb_rst (
@@ -164,7 +166,8 @@ module einbeck_lzp #(
     .rst_n_in (presetn),
     .scan_mode(scan_mode),
     .rst_n_out(apb_rst_n),
-    .rst_n_clocked(apb_rst_n_clocked)
+    .rst_n_clocked(apb_rst_n_clocked),
+    .checks_on()
   );
 
   lzp_apb u_apb (
@@ -235,6 +238,7 @@ module einbeck_lzp #(
   lzp_greedy #(.NUM_CAND(NUM_CAND)) u_greedy (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .checks_on        (core_checks_on),
     .pos_valid        (pos_valid),
     .pos_index        (pos_index),
     .pos_end          (pos_end),
@@ -256,6 +260,7 @@ module einbeck_lzp #(
   lzp_hist u_ghist (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .checks_on (core_checks_on),
     .cnt_valid (greedy_cnt_valid),
     .cnt_dist  (greedy_cnt_dist),
     .cnt_symbol(greedy_cnt_symbol),
@@ -273,6 +278,7 @@ module einbeck_lzp #(
   lzp_hist u_fhist (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .checks_on (core_checks_on),
     .cnt_valid (trace_cnt_valid),
     .cnt_dist  (trace_cnt_dist),
     .cnt_symbol(trace_cnt_symbol),
@@ -292,6 +298,7 @@ module einbeck_lzp #(
   lzp_huff u_huff (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .checks_on       (core_checks_on),
     .cost_start      (cost_start),
     .final_start     (final_start),
     .build_parity    (build_parity),
@@ -340,6 +347,7 @@ module einbeck_lzp #(
   lzp_dp #(.NUM_CAND(NUM_CAND)) u_dp (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .checks_on       (core_checks_on),
     .dp_start        (dp_start),
     .dp_parity       (dp_parity),
     .dp_len          (dp_len),
@@ -363,6 +371,7 @@ module einbeck_lzp #(
   lzp_cand_store #(.NUM_CAND(NUM_CAND)) u_cand (
     .clk    (clk),
     .rst_n  (core_rst_n),
+    .checks_on(core_checks_on),
     .cw_en  (cw_en),
     .cw_bank(greedy_parity),
     .cw_addr(cw_addr),
@@ -376,6 +385,7 @@ module einbeck_lzp #(
   lzp_choice_store u_choice (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .checks_on(core_checks_on),
     .ch_en   (ch_en),
     .ch_bank (dp_parity),
     .ch_addr (ch_addr),
@@ -389,6 +399,7 @@ module einbeck_lzp #(
   lzp_trace u_trace (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .checks_on (core_checks_on),
     .tr_start  (tr_start),
     .tr_parity (tr_parity),
     .tr_len    (tr_len),
@@ -441,6 +452,7 @@ module einbeck_lzp #(
   lzp_sched u_sched (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .checks_on    (core_checks_on),
     .enable       (core_enable),
     .hist_ready   (hist_ready),
     .start_ok     (start_ok),

@@ -6,6 +6,8 @@ module lzp_cand_store
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  // assertion enable, high when left open
+  input  logic                   checks_on = 1'b1,
   input  logic                   cw_en,
   input  logic                   cw_bank,
   input  logic [10:0]            cw_addr,
@@ -73,7 +75,7 @@ module lzp_cand_store
 
   // the scheduler gives a bank to the greedy pass or to the walk, never to both
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(cw_en && cr_en && (cw_bank == cr_bank)))
         else $error("candidate bank %0d written and read in one cycle", cw_bank);
     end

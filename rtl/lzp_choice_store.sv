@@ -1,6 +1,8 @@
 module lzp_choice_store (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        ch_en,
   input  logic        ch_bank,
   input  logic [10:0] ch_addr,
@@ -60,7 +62,7 @@ module lzp_choice_store (
 
   // the walk and the traceback never own the same bank
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(ch_en && chr_en && (ch_bank == chr_bank)))
         else $error("choice bank %0d written and read in one cycle", ch_bank);
     end

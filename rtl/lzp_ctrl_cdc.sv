@@ -36,10 +36,10 @@ module lzp_ctrl_cdc (
       end else if (start) begin
         pending <= 1'b0;
       end
-      if (start) begin
-        request <= 1'b1;
-      end else if (ack_seen) begin
+      if (ack_seen) begin
         request <= 1'b0;
+      end else if (pending) begin
+        request <= 1'b1;
       end
     end
   end
@@ -68,11 +68,11 @@ module lzp_ctrl_cdc (
     if (!rst_n) begin
       ack <= 1'b0;
       core_enable <= 1'b0;
-    end else if (request_seen && !ack) begin
-      ack <= 1'b1;
-      core_enable <= transfer_enable;
-    end else if (!request_seen && ack) begin
-      ack <= 1'b0;
+    end else begin
+      ack <= request_seen;
+      if (request_seen && !ack) begin
+        core_enable <= transfer_enable;
+      end
     end
   end
 

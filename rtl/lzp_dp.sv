@@ -6,6 +6,8 @@ module lzp_dp
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  // assertion enable, high when left open
+  input  logic                   checks_on = 1'b1,
   input  logic                   dp_start,
   input  logic                   dp_parity,
   input  logic [11:0]            dp_len,
@@ -319,7 +321,7 @@ module lzp_dp
 
     // the window port reads a word being written as unknown
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(window_read[i] && ch_en && (window_addr[i] == out_position[8:2])))
           else $error("window %0d read of word %0d in its write cycle", i, window_addr[i]);
       end
@@ -478,7 +480,7 @@ module lzp_dp
 
   // a walk starts only after the previous one is done
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(dp_start && (read_active || (read_pending != 2'b00) || d3_valid || d4_valid || e1_valid
                              || e2_valid || e3_valid || ch_en)))
         else $error("walk started while the previous walk is in flight");

@@ -6,6 +6,8 @@ module lzp_greedy
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  // assertion enable, high when left open
+  input  logic                        checks_on = 1'b1,
   input  logic                        pos_valid,
   input  logic [10:0]                 pos_index,
   input  logic                        pos_end,
@@ -168,7 +170,7 @@ module lzp_greedy
 
   // a match always covers the position after it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(dist_pending && chosen))
         else $error("greedy count collides with a distance count");
     end

@@ -3,6 +3,8 @@ module lzp_hist
 (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        cnt_valid,
   input  logic        cnt_dist,
   input  logic [8:0]  cnt_symbol,
@@ -221,7 +223,7 @@ module lzp_hist
 
   // protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(cnt_valid && cnt_hold))
         else $error("histogram count while held");
       assert (!(ren && wen && raddr == waddr))

@@ -3,6 +3,8 @@ module lzp_huff
 (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        cost_start,
   input  logic        final_start,
   input  logic        build_parity,
@@ -114,15 +116,15 @@ module lzp_huff
       final_kind_q <= 1'b0;
       cycle_q <= 9'd0;
     end else begin
-      if (start) begin
-        busy <= 1'b1;
-        final_kind_q <= !cost_start;
-        cycle_q <= 9'd1;
-      end else if (busy) begin
+      if (busy) begin
         cycle_q <= cycle_q + 9'd1;
         if (cost_done || final_done) begin
           busy <= 1'b0;
         end
+      end else if (cost_start || final_start) begin
+        busy <= 1'b1;
+        final_kind_q <= !cost_start;
+        cycle_q <= 9'd1;
       end
     end
   end
@@ -235,6 +237,7 @@ module lzp_huff
   ) u_leaves_ll (
     .clk          (clk),
     .rst_n        (rst_n),
+    .checks_on    (checks_on),
     .clear        (clear_q),
     .update_valid (update_valid && word_ll_q),
     .update_scan  (update_scan),
@@ -253,6 +256,7 @@ module lzp_huff
   lzp_huff_dist u_dist (
     .clk        (clk),
     .rst_n      (rst_n),
+    .checks_on  (checks_on),
     .clear      (clear_q),
     .load_valid (update_valid && !update_scan && !word_ll_q),
     .load_word  (3'(update_word - 6'(LL_WORDS))),
@@ -294,6 +298,7 @@ module lzp_huff
   lzp_huff_merge u_merge (
     .clk        (clk),
     .rst_n      (rst_n),
+    .checks_on  (checks_on),
     .start      (merge_start),
     .merges     (merge_used - 9'd1),
     .run_valid  (merge_dist ? dist_run_valid : ll_run_valid),
@@ -332,6 +337,7 @@ module lzp_huff
   lzp_huff_depth u_depth (
     .clk        (clk),
     .rst_n      (rst_n),
+    .checks_on  (checks_on),
     .start      (depth_start),
     .merges     (depth_used - 9'd1),
     .leaves     (depth_used),
@@ -685,7 +691,7 @@ module lzp_huff
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(cost_start && final_start))
         else $error("lzp_huff: cost and final build requested together");
       assert (!((cost_start || final_start) && busy))

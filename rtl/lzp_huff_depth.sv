@@ -1,6 +1,8 @@
 module lzp_huff_depth (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        start,
   input  logic [8:0]  merges,
   input  logic [8:0]  leaves,
@@ -121,11 +123,11 @@ module lzp_huff_depth (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && level_valid_q) begin
+    if (rst_n && checks_on && level_valid_q) begin
       assert (level_depth_q <= 4'd14)
         else $error("lzp_huff_depth: code longer than 15 bits");
     end
-    if (rst_n && level_valid_q && level_last_q) begin
+    if (rst_n && checks_on && level_valid_q && level_last_q) begin
       assert (leaves_through + {level_nodes_q[7:0], 1'b0} == leaves_q || level_depth_q == 4'd0)
         else $error("lzp_huff_depth: leaf count mismatch");
     end

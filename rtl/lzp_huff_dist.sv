@@ -3,6 +3,8 @@ module lzp_huff_dist
 (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        clear,
   input  logic        load_valid,
   input  logic [2:0]  load_word,
@@ -175,7 +177,7 @@ module lzp_huff_dist
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && load_valid) begin
+    if (rst_n && checks_on && load_valid) begin
       for (int lane = 0; lane < 5; lane++) begin
         assert (load_counts[12 * lane + COUNT_BITS +: 12 - COUNT_BITS] == '0)
           else $error("lzp_huff_dist: distance count over %0d", (1 << COUNT_BITS) - 1);

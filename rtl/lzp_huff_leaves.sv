@@ -5,6 +5,8 @@ module lzp_huff_leaves #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  // assertion enable, high when left open
+  input  logic                    checks_on = 1'b1,
   input  logic                    clear,
   input  logic                    update_valid,
   input  logic                    update_scan,
@@ -276,7 +278,9 @@ module lzp_huff_leaves #(
             end
           end
         end
-        default: begin
+        // held until the next clear
+        RUNS_DONE: begin
+          runs_state_q <= RUNS_DONE;
         end
       endcase
     end
@@ -318,11 +322,11 @@ module lzp_huff_leaves #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && update_valid && !update_scan) begin
+    if (rst_n && checks_on && update_valid && !update_scan) begin
       assert (int'(large_total_q) + int'(large_lanes) <= LARGE_SLOTS)
         else $error("lzp_huff_leaves: more than %0d large counts", LARGE_SLOTS);
     end
-    if (rst_n && runs_state_q == RUNS_SMALL) begin
+    if (rst_n && checks_on && runs_state_q == RUNS_SMALL) begin
       assert (9'(run_take) <= run_left)
         else $error("lzp_huff_leaves: take beyond the run");
     end

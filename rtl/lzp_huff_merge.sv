@@ -1,6 +1,8 @@
 module lzp_huff_merge (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        start,
   input  logic [8:0]  merges,
   input  logic        run_valid,
@@ -601,11 +603,11 @@ module lzp_huff_merge (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && done) begin
+    if (rst_n && checks_on && done) begin
       assert (leaf_fill_q == 4'd0 && runs_done && tail_q == head_q + 9'd1)
         else $error("lzp_huff_merge: leaves or nodes left at the end");
     end
-    if (rst_n && do_a) begin
+    if (rst_n && checks_on && do_a) begin
       assert (a_sum[12] == 1'b0 && (!do_b || b_sum[12] == 1'b0))
         else $error("lzp_huff_merge: node weight overflow");
     end

@@ -34,7 +34,7 @@ module lzp_out_stage #(
   always_ff @(posedge clk) begin
     if (out_free && !skid_empty) begin
       out_data <= skid_data;
-    end else if (out_free && in_fire) begin
+    end else if (out_free && in_valid) begin
       out_data <= in_data;
     end
   end

@@ -3,7 +3,8 @@ module lzp_reset_sync (
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic rst_n_clocked
+  output logic rst_n_clocked,
+  output logic checks_on
 );
 
   logic stage1;
@@ -35,5 +36,21 @@ module lzp_reset_sync (
     .B2(stage2),
     .Y (rst_n_out)
   );
+
+  // The stages start at random, so the output may read high before the pin has ever been
+  // sampled, with the domain's flops still at their start values. The domain's assertions
+  // therefore wait until a low level from the pin has passed both stages. Only assertions
+  // read this, so synthesis keeps none of it.
+  logic [1:0] pin_sampled = 2'b00;
+  logic       pin_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    pin_sampled <= {pin_sampled[0], 1'b1};
+    if (pin_sampled[1] && !stage2) begin
+      pin_reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = pin_reset_seen;
 
 endmodule

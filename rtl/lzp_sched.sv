@@ -3,6 +3,8 @@ module lzp_sched
 (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        enable,
   input  logic        hist_ready,
   output logic        start_ok,
@@ -133,7 +135,7 @@ module lzp_sched
   // a traceback waits for the copy of the final build two blocks back, so at most three
   // end-of-block tokens can be ahead of the final builds, and the modular counts never alias
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (4'(count_eob_sent - count_final_done) <= 4'd3)
         else $error("lzp_sched: end-of-block tokens more than three blocks ahead of the final builds");
     end
@@ -192,10 +194,8 @@ module lzp_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       build_parity <= 1'b0;
-    end else if (cost_go) begin
-      build_parity <= count_cost_start[0];
-    end else if (final_go) begin
-      build_parity <= count_final_start[0];
+    end else if (cost_go || final_go) begin
+      build_parity <= cost_go ? count_cost_start[0] : count_final_start[0];
     end
   end
 
@@ -226,7 +226,7 @@ module lzp_sched
 
   // event order and bank ownership
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(block_begin && ((count_cost_copy != count_begin) || (pass_to_pos0 > 4'd1))))
         else $error("pass started before its banks were free");
       assert (!(greedy_done && (count_begin == count_greedy)))

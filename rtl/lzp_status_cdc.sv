@@ -29,10 +29,8 @@ module lzp_status_cdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-    end else if (!request && !ack_seen) begin
-      request <= 1'b1;
-    end else if (request && ack_seen) begin
-      request <= 1'b0;
+    end else begin
+      request <= !ack_seen;
     end
   end
 
@@ -67,12 +65,12 @@ module lzp_status_cdc (
       ack <= 1'b0;
       status_idle <= 1'b1;
       status_blocks <= 32'd0;
-    end else if (request_seen && !ack) begin
-      ack <= 1'b1;
-      status_idle <= held_idle;
-      status_blocks <= held_blocks;
-    end else if (!request_seen && ack) begin
-      ack <= 1'b0;
+    end else begin
+      ack <= request_seen;
+      if (request_seen && !ack) begin
+        status_idle <= held_idle;
+        status_blocks <= held_blocks;
+      end
     end
   end
 

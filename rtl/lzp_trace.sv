@@ -3,6 +3,8 @@ module lzp_trace
 (
   input  logic        clk,
   input  logic        rst_n,
+  // assertion enable, high when left open
+  input  logic        checks_on = 1'b1,
   input  logic        tr_start,
   input  logic        tr_parity,
   input  logic [11:0] tr_len,
@@ -278,7 +280,7 @@ module lzp_trace
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(tr_start && (state != TRACE_IDLE)))
         else $error("traceback started while busy");
       assert (!(arrive2 && (buffered == 3'(BUFFER_WORDS))))
