@@ -49,9 +49,15 @@ PYTHON
 
 cp -r "$stages" "$out/inputs/stages"
 
-# where the RTL holds x (reads past the end of an array), any value of the netlist may stand
-golden_x=free
-if grep -q "^x " "$out/inputs/ref.findings"; then golden_x=dont_care; fi
+# the proof takes golden_x free, under which an x of the reference must match every value, so
+# the RTL must make none
+x_findings=$(grep -E "^(x|undriven|full_case|parallel_case) " "$out/inputs/ref.findings" || true)
+if [ -n "$x_findings" ]; then
+  echo "eqcheck.sh: FAIL, the reference written from the RTL holds x; mend these places in the RTL:" >&2
+  echo "$x_findings" >&2
+  grep "can pass the end" "$out/inputs/ref.findings" >&2 || true
+  exit 1
+fi
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$out/job.yaml" <<JOB
@@ -62,7 +68,7 @@ verilog_design1_top: 'einbeck_lzp'
 verilog_design2_top: 'einbeck_lzp'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
