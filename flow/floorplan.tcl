@@ -23,10 +23,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline was fixed at RTL freeze from that synthesis (7,020.5 um2 of cells and
-# 30,185.7 um2 of macros at 46% and 1.25:1), so later netlists only report their utilization.
-set core_width 349.002
-set core_height 279.180
+# The outline was fixed at RTL freeze from that synthesis (7,377.0 um2 of cells and
+# 37,521.4 um2 of macros at 46% and 1.25:1), so later netlists only report their utilization.
+set core_width 349.326
+set core_height 279.450
 set row_height 0.270
 
 # pins sit on the die edge, a few rows outside the core

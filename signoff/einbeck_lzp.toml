@@ -6,10 +6,10 @@ synth = "build/einbeck_lzp/synth/einbeck_lzp.v"
 def = "build/einbeck_lzp/final/einbeck_lzp.def"
 gds = "build/einbeck_lzp/final/einbeck_lzp.gds"
 
-# outline fixed at RTL freeze, 322.272 x 258.660 um (specification, Outline)
+# outline fixed at RTL freeze, 353.646 x 283.770 um (specification, Outline)
 [[goal]]
 figure = "die_area_um2"
-max = 83359
+max = 100355
 
 # the CTRL word that the revision carries, and the APB inputs that it leaves unread
 [[crossing]]

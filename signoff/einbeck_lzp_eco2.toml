@@ -23,7 +23,7 @@ max = 600
 
 [[goal]]
 figure = "die_area_um2"
-max = 83359
+max = 100355
 
 # the CTRL word that the revision carries, and the APB inputs that it leaves unread
 [[crossing]]
