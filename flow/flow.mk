@@ -76,7 +76,8 @@ picture: $(BUILD)/place/$(TOP).odb
 	$(RUN_IMAGE) $(BUILD)/images/placement_large.png -resize 800x -font DejaVu-Sans \
 	  -draw "$$(cat $(BUILD)/images/macros.mvg)" $(BUILD)/images/placement.png
 	PICTURE_DEF=$(BUILD)/global_place/$(TOP).def PICTURE_CONGESTION=$(BUILD)/images/congestion.png $(RUN_PICTURE) flow/picture.tcl
-	cp $(BUILD)/images/placement.png $(BUILD)/images/congestion.png doc/images/
+	python3 flow/unit_picture.py $(BUILD)/place/$(TOP).def $(BUILD)/images/units.png > $(BUILD)/images/units.txt
+	cp $(BUILD)/images/placement.png $(BUILD)/images/congestion.png $(BUILD)/images/units.png doc/images/
 
 # supply feed points for sign-off, from the built grid
 power-sources: $(BUILD)/floorplan/$(TOP).odb
