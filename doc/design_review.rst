@@ -6,8 +6,8 @@ concrete cases through it by hand and with small cycle models of the block sched
 below is a fault shown by a failing case, with its resolution and the test, assertion or flow run
 that covers it. Findings 13 and 14 came from a second reading after the first fixes. Bench runs are
 named by their ``+test`` argument, and assertions by their message. Every bench run passes on the
-RTL with ``NUM_CAND`` = 4. The sign-off checks named below ran in the whole sign-off of the base
-(runs/signoff_fourth.rst), and the scan shift simulation in ``make signoff``.
+RTL with ``NUM_CAND`` = 6. The sign-off checks named below ran in the whole sign-off of the base
+(runs/signoff_six.rst), and the scan shift simulation in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +170,10 @@ Review of the changes
        two candidate fields of the input word go unused. The cell count hardly separates the
        settings.
      - major
-     - Kept. The sizing rule sets ``NUM_CAND`` by the cell count, and the requirements let the
-       candidate memories and window copies scale with it. The choice is recorded for the
-       block's owner to confirm, with 6 as the alternative (49,981 cells, 20 macros).
-     - runs/num_cand.rst
+     - Changed after the first freeze: ``NUM_CAND`` = 6, the full size counted in macros and in
+       function (20 macros, every candidate scored). The planned cell count in the specification
+       follows the measured 50,512.
+     - runs/num_cand.rst; runs/signoff_six.rst
    * - 16. The sizing table gave 20 macros for ``NUM_CAND`` = 5, where the count is 19.
      - minor
      - Corrected.
@@ -258,5 +258,54 @@ the changes above.
        the reset pin is sampled, so from a random start state an assertion can fire in the first
        cycles (min_reset at seed 45 with the simulator's seeds 2 and 3).
      - minor
-     - Open. The sign-off's run of min_reset with a random start passes at its own seed.
-     - min_reset
+     - Each reset synchronizer raises a simulation-only flag once a low level from the pin has
+       passed both stages, and the units' assertions wait for it. Synthesis keeps none of it.
+     - min_reset with a random start at simulator seeds 1 to 32 and bench seeds 45 and 9: 15 of 32
+       failed before, 32 of 32 pass after
+
+Review of the six-candidate change
+----------------------------------
+
+The change from four to six candidates was reviewed from the requirements and the documents alone.
+The review confirmed these points by hand. The three-cycle loop and the one-cycle E3 loop do not
+depend on the candidate count. A window copy is never read and written in the same word, since the
+two positions are at least 5 apart, and a column of three windows (106.8 um with gaps and halos)
+fits the south band. The 152-bit candidate word fits four 39-bit macros a bank. The 162 north pins
+span 77.3 um of the 84.6 um aisle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 34 23
+
+   * - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - 28. At six candidates E2 holds two levels of nodes. ECO 1 builds each tie compare from the
+       QN outputs of length registers, but the second-level node ``g_min[3]`` reads two leaf nodes'
+       outputs. A compare in series after a leaf node (about 410 ps) on the four-candidate tie path
+       (851 ps) would arrive after the clock edge.
+     - major
+     - The base stays as it is. ECO 1 forms ``g_min[3]``'s compare for each of the four pairs that
+       can meet there (0-2, 0-3, 1-2, 1-3) from the E1 registers and selects it by the leaf
+       nodes' selects, about 114 cells (specification, ECO 1).
+     - The ECO 1 run on the six-candidate base, with cells added and the slack through every
+       tie input; not yet run
+   * - 29. The die of the six-candidate outline (100,354 um²) is over the configuration's
+       die-area goal of the four-candidate freeze (83,359 um²).
+     - major
+     - The specification's limit is now 100,800 um², derived at six candidates, and the
+       configurations' goal follows the frozen outline, 100,355 um².
+     - sign-off ``goals`` (``die_area_um2``), runs/signoff_six.rst
+   * - 30. The documents still described four candidates: 16 macros, three candidate macros a
+       bank, four windows, a 104-bit word, 0.5 um gaps, 64 mW of macro power.
+     - minor
+     - Corrected in the specification, interface, microarchitecture and floorplan chapters.
+     - the layout check in CI (strip, window and macro counts, gaps, channels)
+   * - 31. Three estimates lay near their limits: the clock's insertion delay (about 345 ps
+       against 350), the drop at the windows (24.8 mV against 21 if it scaled with the window
+       cluster's power), and the greedy selection's setup slack (+89 ps after placement).
+     - minor
+     - Measured on the six-candidate layout: insertion 283.5 to 343.1 ps, drop 2.14% (15.0 mV),
+       greedy selection +194.0 ps after placement.
+     - the project's clock check; sign-off ``ir``; ``make place`` (units.txt)

@@ -2,19 +2,19 @@ Floorplan, clocking and power
 =============================
 
 ``einbeck_lzp`` is laid out along its data flow. Positions enter at the north edge over a centre
-aisle, where the input stage and the greedy pass sit. Eight tall SRAM strips, four on either side
-of the aisle, holding the candidate and choice banks. The DP engine, the builder, the traceback and
+aisle, where the input stage and the greedy pass sit. Ten tall SRAM strips, five on either side
+of the aisle, hold the candidate and choice banks. The DP engine, the builder, the traceback and
 the output stages fill a band along the south edge, from which tokens and code lengths leave toward
 the bit packer. The APB registers, synchronizers and reset logic sit at the west end of that band.
 
 Outline
 -------
 
-The core is 317.952 x 254.340 um inside a die of 322.272 x 258.660 um, as derived in the
+The core is 349.326 x 279.450 um inside a die of 353.646 x 283.770 um, as derived in the
 specification (Outline) at RTL freeze.
 
-The strips take 166.6 um of the height, which leaves a south band of about 85 um for the DP
-engine, the builder, the traceback and the output stages, enough for a column of two window
+The strips take 166.6 um of the height, which leaves a south band of about 112.8 um for the DP
+engine, the builder, the traceback and the output stages, enough for a column of three window
 macros with their halos.
 
 Macro placement
@@ -28,13 +28,13 @@ the lower-left corners of the macros in the core, before snapping to the placeme
 Strips
 ~~~~~~
 
-The strips stand flush with the north edge in two mirrored groups of four, candidate bank 0 and
+The strips stand flush with the north edge in two mirrored groups of five, candidate bank 0 and
 choice bank 0 in the west group, bank 1 in the east group. Listed from the core's side edge, a group
-holds candidate macros 0, 1 and 2 and then the choice strip. The outermost strip is flush with the
-side edge and faces inward, and the next ones alternate, so that candidate macros 0 and 1 face each
-other across a channel of about 14 um and macros 1 and 2 stand back to back, 0.5 um apart. The
-choice strip faces the aisle, so the channel between macro 2 and the choice strip serves macro 2
-alone. The macro scripts (``flow/macros.tcl``) count the strips from ``NUM_CAND`` and compute the
+holds candidate macros 0 to 3 and then the choice strip. The outermost strip is flush with the side
+edge and faces inward, and the next ones alternate, so that candidate macros 0 and 1, and 2 and 3,
+face each other across channels of about 14 um, while macros 1 and 2, and macro 3 and the choice
+strip, stand back to back, 1.08 um apart. The choice strip faces the aisle, which is 84.6 um wide.
+The macro scripts (``flow/macros.tcl``) count the strips from ``NUM_CAND`` and compute the
 positions, and the placed coordinates are in runs/.
 
 The 160-bit input enters over the aisle and crosses no channel. The greedy pass writes its data
@@ -49,17 +49,29 @@ M7 in 14 um, so it is used to about 35% on M5 before M7 is needed.
 South band
 ~~~~~~~~~~
 
-The four window copies stand in two columns of two about the core's centre line, pins facing the
-gap between them, where E1 to E3 and the minimum are placed. The cost banks and stages D3 and D4
-sit beside the windows, the builder around its two work memories to the west, and the traceback
-with the token output stage and the final histogram to the east. The greedy histogram stands at
-the aisle's south end, between the greedy pass and the builder. The code-length output stage sits
-at the south edge between the work memories and the windows.
+The six window copies stand in two columns of three about the core's centre line, pins facing the
+30 um gap between them, where E1 to E3 and the minimum are placed. The columns reach from 8.1 um
+above the core's south edge to the foot of the aisle. Both histograms stand on the centre line above
+the windows, at the aisle's south end, where the greedy pass and the traceback count into them and
+the builder reads them: the greedy histogram lower, pins west, and the final histogram above it,
+pins east. Side by side they left the choice strips under 30 um of aisle to face. The builder
+stands around its two work memories to the west of the windows, with the code-length output stage
+at the south edge below it. The cost banks, stages D3 and D4, the traceback and the token output
+stage gather at the aisle's foot, between the choice strips' read ports and the windows.
+
+The register picture (``doc/images/units.png``, from ``flow/unit_picture.py``) shows that the
+south band east of the windows stays nearly empty. No unit is drawn there by its connections.
+The band's size is set by the strips' height, not by the logic. Its 36,000 um² of rows hold about
+8,700 um² of cells after the tree and repair, so about three quarters of it would stay empty in any
+arrangement. The builder, the largest unit, is tied to its work memories, to both histograms and to
+the cost banks, and the traceback to the choice strips. Moving either east would lengthen those
+paths and the clock trunk from the southwest corner, whose insertion delay is within 7 ps of its
+limit. The east part of the band keeps its taps and fill cells, and it is free for ECO spares.
 
 Blockages and density
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every macro has a placement halo of 1 um. The 0.5 um gaps between back-to-back strips carry a hard
+Every macro has a placement halo of 1 um. The 1.08 um gaps between back-to-back strips carry a hard
 placement blockage, because rows there would be too short for taps. The channels carry a partial
 blockage that holds cell density to 30%, enough for the D2 registers, write-data buffers and
 repeaters, so that the placer does not fill them with logic. The region between the window columns
@@ -122,8 +134,9 @@ edge, and from the band centre east and west along the band. The tree builder wo
 trunk's taps. Each macro's clock pins have a buffer of their own beside the macro, and the tree
 builder balances that buffer's input with the registers of its region. The longest path from the pin
 runs to the clock pin of the outermost candidate strip, about half the core width along the band,
-the core height up the aisle and half the width again over the strips, or about 570 um for a core
-of 315 x 252 um.
+the core height up the aisle and half the width again over the strips, or about 630 um for the
+core of 349 x 279 um. The registers' insertion delay is set mostly by the trunk: about 150 ps from
+the pin to the taps, then four levels of the tree builder's buffers.
 
 The targets are 80 ps of skew and 350 ps of insertion delay from the pin, at the slow corner, over
 every register and macro clock pin of ``clk``. The project's own clock script measures both on the
@@ -194,13 +207,13 @@ IR budget
 ~~~~~~~~~
 
 Static IR drop is analysed at the typical corner (0.7 V) with the workload's power, and each net
-may drop 3%, that is 21 mV. The 16 macros draw 64 mW, 6 mW for each ``fakeram7_2048x39`` and 2 mW
-for each smaller macro, or 91 mA, and the standard cells draw the rest of the workload's power.
+may drop 3%, that is 21 mV. The 20 macros draw 80 mW, 6 mW for each ``fakeram7_2048x39`` and 2 mW
+for each smaller macro, or 114 mA, and the standard cells draw the rest of the workload's power.
 
 The sign-off analysis takes 0.4 ohm/sq for M8 and M9, and it joins a stretch of M9 strap only to
 the M8 crossing above it. A feed point between two crossings therefore reaches the grid through
 up to 25 um of strap, which added about 23 mV to the whole VSS net of the first routed grid. The
 feed points now stand on crossings, and M8 and M9 are twice as dense as first built. The worst
 drop is at the window memories in the south band, which the DP engine's logic surrounds. The
-figures of record are those of the last whole sign-off (runs/signoff_third.rst). They rest on the
+figures of record are those of the last whole sign-off (runs/signoff_six.rst). They rest on the
 specification's memory power, so they are estimates.

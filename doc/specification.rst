@@ -763,35 +763,35 @@ height ratio of 1.25:1.
      - Size (um)
      - Area (um²)
    * - ``fakeram7_2048x39``
-     - 8
+     - 10
      - 20.33 x 166.6
-     - 27,095.8
+     - 33,869.8
    * - ``fakeregfile_128x64``
-     - 6
+     - 8
      - 8.36 x 33.6
-     - 1,685.4
+     - 2,247.2
    * - ``fakeram_256x64``
      - 2
      - 16.72 x 42.0
      - 1,404.5
    * - Macros
-     - 16
+     - 20
      -
-     - 30,185.7
+     - 37,521.4
    * - Standard cells
      -
      -
-     - 7,020.5, each flop counted with its scan twin
+     - 7,377.0, each flop counted with its scan twin
    * - Total
      -
      -
-     - 37,206.2
+     - 44,898.4
 
-The outline was fixed at RTL freeze from the synthesis of that RTL (47,998 cells, 6,416.8 um² as
-synthesized, 7,020.5 um² once each flop is counted with the area of its scan twin). The core area
-is 37,206.2 / 0.46 = 80,883 um², and the height is the square root of that area divided by 1.25,
-254.37 um. Rounded to the row grid of 0.270 um this gives 942 rows, 254.340 um, and 1.25 times
-that height rounded to the site grid of 0.054 um gives 317.952 um.
+The outline was fixed at RTL freeze from the synthesis of that RTL (50,512 cells, 6,741.7 um² as
+synthesized, 7,377.0 um² once each flop is counted with the area of its scan twin). The core area
+is 44,898.4 / 0.46 = 97,605 um², and the height is the square root of that area divided by 1.25,
+279.44 um. Rounded to the row grid of 0.270 um this gives 1,035 rows, 279.450 um, and 1.25 times
+that height rounded to the site grid of 0.054 um gives 349.326 um.
 
 .. list-table::
    :header-rows: 1
@@ -801,13 +801,13 @@ that height rounded to the site grid of 0.054 um gives 317.952 um.
      - Height (um)
      - Area (um²)
    * - Core
-     - 317.952
-     - 254.340
-     - 80,867.9
+     - 349.326
+     - 279.450
+     - 97,619.2
    * - Die, with 2.16 um of pin margin on every side
-     - 322.272
-     - 258.660
-     - 83,358.9
+     - 353.646
+     - 283.770
+     - 100,354.1
 
 The layout keeps this outline for every later netlist and reports the utilization that the
-netlist gives (46.01% at the freeze).
+netlist gives (45.99% at the freeze).

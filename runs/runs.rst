@@ -131,3 +131,19 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - not reported
+   * - ``NUM_CAND`` = 6 on the four-candidate RTL freeze, core 349.002 x 279.180 um (``signoff_six.rst``)
+     - GDS; partial sign-off of timing, clocks and IR passes (+146.4 ps, +11.6 ps hold, 2.14% drop)
+     - +124.7
+     - 0
+     - +11.1 fast
+     - 0
+     - 0
+     - 8,716.0
+   * - ``NUM_CAND`` = 6 re-frozen, core 349.326 x 279.450 um (``signoff_six.rst``)
+     - GDS; whole sign-off PASS, own checks pass
+     - +156.6
+     - 0
+     - +10.0 fast
+     - 0
+     - 0
+     - 8,747.6

@@ -3,19 +3,19 @@ einbeck_lzp,bench_block_cycles,2290
 einbeck_lzp,bench_hold_block_cycles,2512
 einbeck_lzp,bench_latency_block_cycles,2294
 einbeck_lzp,bench_tokens_ahead,619
-einbeck_lzp,cell_area_um2,8288.15
-einbeck_lzp,core_area_um2,80867.9
-einbeck_lzp,die_area_um2,83358.9
+einbeck_lzp,cell_area_um2,8747.56
+einbeck_lzp,core_area_um2,97619.2
+einbeck_lzp,die_area_um2,100354
 einbeck_lzp,excepted_endpoints,1770
 einbeck_lzp,exceptions,16
-einbeck_lzp,hold_slack_ns,0.012916
+einbeck_lzp,hold_slack_ns,0.011352
 einbeck_lzp,max_delays_ns,1.25
 einbeck_lzp,period_ns,1.25
-einbeck_lzp,power_mw,125.636
-einbeck_lzp,setup_slack_ns,0.132904
-einbeck_lzp,synth_cells,47998
-einbeck_lzp,timed_endpoints,35918
-einbeck_lzp,wire_length_um,413386
+einbeck_lzp,power_mw,156.941
+einbeck_lzp,setup_slack_ns,0.170697
+einbeck_lzp,synth_cells,50512
+einbeck_lzp,timed_endpoints,38474
+einbeck_lzp,wire_length_um,468500
 einbeck_lzp_eco1,bench_block_cycles,2290
 einbeck_lzp_eco1,bench_hold_block_cycles,2512
 einbeck_lzp_eco1,bench_latency_block_cycles,2294
