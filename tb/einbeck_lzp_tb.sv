@@ -994,6 +994,28 @@ module einbeck_lzp_tb;
     apb_write(ADDR_CTRL, 32'h1, 4'hf, 1'b0);
   endtask
 
+  // ENABLE written with no CTRL transfer in flight reaches the core's copy within 1 pclk plus 4 clk periods
+  // of the edge that completes the write, and cand_ready rises at most 3 clk cycles later when nothing else
+  // holds a start
+  task automatic timed_enable(input string what);
+    int completions;
+    realtime written;
+    realtime waited;
+    completions = apb_completions;
+    fork
+      apb_write(ADDR_CTRL, 32'h1, 4'hf, 1'b0);
+    join_none
+    wait (apb_completions != completions);
+    written = $realtime;
+    wait (cand_ready === 1'b1);
+    waited = $realtime - written;
+    $display("%s: cand_ready %0.3f ns after the write of ENABLE", what, waited);
+    if (waited > PCLK_PERIOD_NS + 7.0 * period_ns) begin
+      report_error($sformatf("%s: cand_ready rose %0.3f ns after the write of ENABLE, more than 1 pclk plus 7 clk periods", what, waited));
+    end
+    wait (apb_busy == 1'b0);
+  endtask
+
   task automatic core_reset_pulse(input real length_ns);
     clk_align();
     rst_n = 1'b0;
@@ -1055,7 +1077,7 @@ module einbeck_lzp_tb;
   endtask
 
   task automatic test_directed();
-    watchdog_cycles = 90000;
+    watchdog_cycles = 110000;
     strict_bound = 1'b1;
     start_up(MIN_RESET_NS, MIN_RESET_NS);
     add_block(KIND_LENGTH_MOD4, BLOCK_POSITIONS, 1'b0);
@@ -1077,7 +1099,19 @@ module einbeck_lzp_tb;
     add_block(KIND_LENGTH_MOD4, BLOCK_POSITIONS - 1, 1'b1);
     add_block(KIND_ONE_DISTANCE, 900, 1'b1);
     add_block(KIND_OVERRUN, 700, 1'b1);
-    wait_drained(85000, "directed");
+
+    // builds back to back on blocks with 21 counts of 64 or more. Then blocks whose node queue is read
+    // from the builder's work memory at its fifth word, placed so that three of their final builds come
+    // right after a build that leaves a different fifth word there
+    repeat (4) begin
+      add_block(KIND_ONE_HEAVY, BLOCK_POSITIONS, 1'b0);
+    end
+    add_block(KIND_CHAIN_TREE, BLOCK_POSITIONS, 1'b0);
+    add_block(KIND_CHAIN_TREE, BLOCK_POSITIONS, 1'b0);
+    add_block(KIND_EVEN_TREE, BLOCK_POSITIONS, 1'b0);
+    add_block(KIND_EVEN_TREE, BLOCK_POSITIONS, 1'b0);
+    add_block(KIND_CHAIN_TREE, BLOCK_POSITIONS, 1'b0);
+    wait_drained(100000, "directed");
     print_intervals();
     census_check();
   endtask
@@ -1503,6 +1537,16 @@ module einbeck_lzp_tb;
     wait_drained(10000, "after ENABLE");
     clk_wait(BLOCKS_LAG_CYCLES);
     apb_expect(ADDR_BLOCKS, 32'hffff_ffff, 32'd3, 1'b0, "BLOCKS after three blocks");
+
+    // ENABLE set on an idle core, each time long after the last CTRL transfer and at another phase
+    for (int round = 0; round < 8; round++) begin
+      apb_write(ADDR_CTRL, 32'h0, 4'hf, 1'b0);
+      clk_wait(CTRL_SETTLE_CYCLES + control_range(0, 80));
+      if (cand_ready !== 1'b0) begin
+        report_error("cand_ready high on an idle core with ENABLE low");
+      end
+      timed_enable($sformatf("idle core, write %0d", round));
+    end
   endtask
 
   // clocks: pclk keeps a phase to clk that is never an edge of clk, and moves with the seed

@@ -22,7 +22,10 @@ package lzp_tb_pkg;
     KIND_WIDE_COUNTS,
     KIND_LARGE_COUNTS,
     KIND_DIST_NEAR,
-    KIND_DIST_FAR
+    KIND_DIST_FAR,
+    KIND_ONE_HEAVY,
+    KIND_EVEN_TREE,
+    KIND_CHAIN_TREE
   } block_kind_t;
 
   // xorshift64* generators, so that a seed gives the same stimulus in every simulator
@@ -196,6 +199,25 @@ package lzp_tb_pkg;
     shuffle_ints(values);
   endfunction
 
+  // literals with the given counts, in random order and on random byte values; counts[i] goes to the i-th
+  // byte value in ascending order
+  function automatic void counted_literals(input int counts[$], output int literals[$]);
+    int values[$];
+    int chosen[$];
+    shuffled_bytes(values);
+    for (int index = 0; index < counts.size(); index++) begin
+      chosen.push_back(values[index]);
+    end
+    chosen.sort();
+    literals.delete();
+    foreach (counts[index]) begin
+      for (int copy = 0; copy < counts[index]; copy++) begin
+        literals.push_back(chosen[index]);
+      end
+    end
+    shuffle_ints(literals);
+  endfunction
+
   // a random distance of one distance symbol
   function automatic int symbol_distance(input int code);
     int low;
@@ -287,6 +309,41 @@ package lzp_tb_pkg;
       foreach (items[index]) begin
         planned_literals.push_back(items[index]);
       end
+    end
+
+    // 21 literals with counts of 64 or more: twenty of 64, and 768 on the 20th byte value, so that the
+    // code lengths move with the rank of every large count
+    if (kind == KIND_ONE_HEAVY) begin
+      int counts[$];
+      for (int index = 0; index < 21; index++) begin
+        counts.push_back(index == 19 ? 768 : 64);
+      end
+      counted_literals(counts, planned_literals);
+    end
+
+    // 30 literals of 68 and one of 8: a tree of even levels, whose node queue reaches a fifth word
+    if (kind == KIND_EVEN_TREE) begin
+      int counts[$];
+      counts.push_back(8);
+      for (int index = 0; index < 30; index++) begin
+        counts.push_back(68);
+      end
+      counted_literals(counts, planned_literals);
+    end
+
+    // counts 1, 2, 3, 5, 8 and 13 (with the end-of-block count of 1) chain the first nodes, so that each is
+    // merged as soon as it is made; 60 counts of 21 then hold the queue above 20 nodes while its head
+    // passes nodes 20 to 24, and one literal takes the rest of the block
+    if (kind == KIND_CHAIN_TREE) begin
+      int counts[$];
+      int used;
+      counts = '{1, 2, 3, 5, 8, 13};
+      for (int index = 0; index < 60; index++) begin
+        counts.push_back(21);
+      end
+      used = counts.sum();
+      counts.push_back(BLOCK_POSITIONS - used);
+      counted_literals(counts, planned_literals);
     end
 
     base_length = rand_range(3, 6);
@@ -422,7 +479,7 @@ package lzp_tb_pkg;
           literal = 8'(deep_symbols[position]);
         end
 
-        KIND_WIDE_COUNTS, KIND_LARGE_COUNTS: begin
+        KIND_WIDE_COUNTS, KIND_LARGE_COUNTS, KIND_ONE_HEAVY, KIND_EVEN_TREE, KIND_CHAIN_TREE: begin
           literal = 8'(planned_literals[position]);
         end
 
