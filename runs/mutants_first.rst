@@ -39,3 +39,33 @@ and passes both bars. CI runs this check on every landing.
      - Proved equivalent in the second run: the drawn copy touches symbols 25 to 29, whose own
        count word is the last one loaded. The directed run now fails on the copies for symbols 0
        to 24.
+
+Six-candidate draw
+------------------
+
+The sign-off of the six-candidate base (``signoff_six.rst``) drew anew and left survivors 3, 16
+and 29 of 30 and control survivor 91 of 20. The bench then gained stronger checks (commit
+1682273), and ``signoff run --only design,bench,coverage,mutants`` caught 30 of 30, with one
+proved equivalent, and 19 of 20 control mutants, with two proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Result
+   * - 3, ``lzp_huff_leaves.sv`` line 224, the reset of a large slot's rank
+     - Killed in directed: four back-to-back blocks with 21 large counts shift the rank of the
+       20th from build to build, so the final code lengths differ in every one of them.
+   * - 16, ``lzp_ctrl_cdc.sv`` line 34, the CTRL write flag stuck at 1
+     - Killed in apb: eight writes of ENABLE on an idle core must each raise ``cand_ready`` within
+       1 ``pclk`` plus 7 ``clk`` periods. The design took 15.1 to 15.9 ns over 40 seeds, and the
+       mutant 5 to 55 ns. The check holds the crossing to the microarchitecture chapter's
+       latency for an idle write, which is tighter than the interface's bound.
+   * - 29, ``lzp_huff_merge.sv``, bit 0 of the fetch-valid OR stuck at 1
+     - Killed in directed: chain and even trees leave a stale node word in the first fetch slot,
+       and the mutant sends wrong code lengths for block 28.
+   * - 91 (control), ``lzp_huff_dist.sv`` line 60, the word test of symbol 25's used flag
+     - Equivalent in use, checked by a run and not proved: the flag differs only during a
+       histogram copy, whose last word is symbol 25's own. A shadow of the mutated flag in a
+       scratch copy of the RTL differed 9 to 64 cycles a run during copies and 0 times at 391 to
+       6,139 reads across the twelve runs. The sign-off's proof did not finish in its time.

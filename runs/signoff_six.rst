@@ -110,8 +110,9 @@ What is left
 The clock's insertion delay is 6.9 ps under its limit of 350 ps, at the final histogram's write
 clock. The trunk takes about 150 ps from the pin to the taps, of which about 85 ps is the wire
 from the root buffer to the band's centre and the aisle; a repeater halfway along each branch was
-not tried. The mutant draws left three survivors and one control survivor (3, 16, 29 and 91),
-which need better tests. DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them.
+not tried. The mutant draws left three survivors and one control survivor (3, 16, 29 and 91). The
+bench then killed the first three (commit 1682273, ``mutants_first.rst``), and survivor 91 is
+equivalent in use by a run, not by a proof. DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them.
 The IR and power figures rest on the specification's memory power and are estimates.
 
 The unit bench of the scheduler (``tests/unit/lzp_sched_tb.sv``, run by hand with the simulator)

@@ -47,7 +47,7 @@ commit e271bf2, unless the row names another source.
 | Static IR drop | 3% a rail | 2.22% VDD, 2.17% VSS (estimate, memory power from the specification) | sign-off `ir` |
 | Power on the workload | | 156.9 mW (estimate for the memories) | sign-off `power` |
 | Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 95% (survivors listed in `runs/signoff_six.rst`) | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 95%; after the bench of commit 1682273, 30 of 30 and 19 of 20 (`runs/mutants_first.rst`) | sign-off `mutants` |
 
 ## ECO revisions
 
