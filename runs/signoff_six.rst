@@ -104,6 +104,15 @@ and record not applicable, and every own check of ``make signoff`` passed::
      - 125.6 mW
      - 156.9 mW
 
+Clean checkout
+--------------
+
+``make signoff-base`` on a fresh clone of commit 3a6165e, with an empty ``build/``, rebuilt the
+base to GDS and gave the same result in 87 minutes: SIGNOFF PASS with 28 checks (the lock check
+not applicable in a clone without the locked limits beside it), clock check 283.5 to 343.1 ps with
+59.6 ps of skew, scan shift through 17 chains and 8,711 flops, the reset x check and the layout
+check all passing. The layout came out the same as in the working tree.
+
 What is left
 ------------
 
