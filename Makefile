@@ -10,6 +10,7 @@ include tools/sim.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 .PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean
 

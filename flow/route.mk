@@ -53,23 +53,3 @@ clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).odb
 	  || { grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log; exit 1; }; \
 	done
 	grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_slow.log $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_fast.log
-
-# hand-off views of the final layout: GDS, netlist, SPEF, the constraints of both modes, the
-# LEF abstract and a timing model at each corner
-HANDOFF_DIR := $(BUILD)/handoff
-
-.PHONY: handoff
-
-handoff: $(FINAL_GDS) flow/handoff.tcl $(LATE_SCRIPTS) $(SHIFT_SDC)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/final/views.sdc
-	for corner in slow fast; do \
-	  lef=$$(test $$corner = slow && echo 1 || echo 0); \
-	  $(LAYOUT_ENV) SDC_FILE=$(BUILD)/final/views.sdc CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$$lef \
-	    $(RUN_LAYOUT) flow/handoff.tcl > $(BUILD)/final/handoff_$$corner.log 2>&1 || { tail -20 $(BUILD)/final/handoff_$$corner.log; exit 1; }; \
-	done
-	ls -l $(HANDOFF_DIR)
