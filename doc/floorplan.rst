@@ -105,16 +105,16 @@ Pins
      - 34
      - M5
      - east of the centre line, below the token output stage
-   * - South
+   * - West
      - ``clk``
      - 1
-     - M7
-     - at the southwest corner
+     - M4
+     - within 6 um of the core's south edge, at the southwest corner
    * - West
      - APB (``pclk``, ``presetn`` and the bus), ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
        ``scan_out``
      - 127
-     - M4, M6
+     - M4
      - along the south band
 
 Routing layers
