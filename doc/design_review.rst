@@ -287,10 +287,11 @@ span 77.3 um of the 84.6 um aisle.
        (851 ps) would arrive after the clock edge.
      - major
      - The base stays as it is. ECO 1 forms ``g_min[3]``'s compare for each of the four pairs that
-       can meet there (0-2, 0-3, 1-2, 1-3) from the E1 registers and selects it by the leaf
-       nodes' selects, about 114 cells (specification, ECO 1).
-     - The ECO 1 run on the six-candidate base, with cells added and the slack through every
-       tie input; not yet run
+       can meet there (0-2, 0-3, 1-2, 1-3) and selects it by the leaf nodes' selects. The leaf
+       compares in E2 left 27.2 ps of setup slack, so all seven compares are formed in E1 and
+       registered: 130 cells, seven of them flops (specification, ECO 1).
+     - runs/eco_six.rst: 156.6 ps of setup slack at the slow corner after the ECO, as on the
+       base
    * - 29. The die of the six-candidate outline (100,354 um²) is over the configuration's
        die-area goal of the four-candidate freeze (83,359 um²).
      - major

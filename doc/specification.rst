@@ -712,25 +712,26 @@ pin inside each node that reads ``tie_take_a``.
 
 Each comparison of two 8-bit lengths a and b takes the QN outputs of length registers, which hold
 the complements, and forms ~b + a + 1 in a ripple of carries: an inverter on each bit of a, an OR
-gate for bit 0 and a majority gate for each further bit. The leaf nodes ``g_min[0]`` to
-``g_min[2]`` compare the lengths of their two candidates in the registers that E1 loads
-(``e2_len_m3``). The inputs of ``g_min[3]`` are the outputs of two leaf nodes, so no register holds
-its lengths. Its compare is formed instead for each of the four pairs of candidates that can meet
-there (0 against 2, 0 against 3, 1 against 2 and 1 against 3), each from the registers that E1
-loads, and the selects of ``g_min[0]`` and ``g_min[1]`` choose one of the four. A compare of the
-selected lengths would sit in series after a leaf node, which takes about 410 ps. At the slow
-corner the tie path of the four-candidate design arrived at 851 ps, so that compare would arrive at
-about 1,260 ps, after the clock edge of 1,250 ps. The root's compare reads the registers that E2
-loads (``e3_a_len_m3``, ``e3_b_len_m3``). REVISION reads 1, which a gate on the D input of
-``prdata[0]`` adds for a read of address 0x00c. E2 and E3 must keep at least 120 ps of setup slack
-at the slow corner.
+gate for bit 0 and a majority gate for each further bit. The ties of the four nodes in E2 are
+compared one stage ahead, from the lengths that D4 loads into E1 (``e1_len_m3``), and registered
+in ``e2_len_at_least``. A compare in E2 itself sits in series before the node whose tie it breaks.
+Built that way, the first ECO 1 run had its worst path from ``e2_len_m3[0]`` through the compare of
+``g_min[0]`` and two further nodes into ``e3_a_dist_m1``, with 27.2 ps of setup slack at the slow
+corner. The leaf nodes ``g_min[0]`` to ``g_min[2]`` read the registered compare of their two
+candidates. The inputs of ``g_min[3]`` are the outputs of two leaf nodes, so a registered compare
+is kept for each of the four pairs of candidates that can meet there (0 against 2, 0 against 3, 1
+against 2 and 1 against 3), and the selects of ``g_min[0]`` and ``g_min[1]`` choose one of the four.
+That select arrives before the node's own cost compare ends. The root's compare reads the
+registers that E2 loads (``e3_a_len_m3``, ``e3_b_len_m3``) in E3. REVISION reads 1, which a gate on
+the D input of ``prdata[0]`` adds for a read of address 0x00c. E2 and E3 must keep at least 120 ps
+of setup slack at the slow corner.
 
-The estimate for ECO 1 is about 114 cells, within the limit of 150. The three leaf compares take 16
-cells each. The four compares of ``g_min[3]`` take 8 cells each where an inverted operand of a leaf
-compare can be shared (candidates 0 and 2), and the compare of 1 against 3 needs 8 inverters of its
-own. Their 4:1 select takes about 3 cells, the root's compare 16, and the tie cells of the literal
-compares and the REVISION gates about 7. The figure stays an estimate until the ECO is
-rebuilt on the six-candidate base.
+ECO 1 adds 130 cells, within the limit of 150, and removes the seven tie cells that held the
+nodes' tie-break inputs. The seven compares from E1 take 16 cells each where they need inverters of
+their own and 8 where they share the inverted lengths of candidate 0 or 1. Seven flops follow the
+E2 length registers beside them in their clock leaves and scan chains, each with an inverter to its
+node, the 4:1 select takes 5 cells, the root's compare 16, and the tie cells of the literal compares
+and the REVISION gates 7.
 
 ECO 2, far length-3 rule
 ~~~~~~~~~~~~~~~~~~~~~~~~

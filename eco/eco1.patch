@@ -12,30 +12,80 @@ index de98e5a..e67516d 100644
    logic        psel_q;
    logic        penable_q;
 diff --git a/rtl/lzp_dp.sv b/rtl/lzp_dp.sv
-index fd10220..9d22532 100644
+index 815088a..f1d3856 100644
 --- a/rtl/lzp_dp.sv
 +++ b/rtl/lzp_dp.sv
-@@ -358,8 +358,8 @@ module lzp_dp
+@@ -129,6 +129,8 @@ module lzp_dp
+   logic        item_valid [ITEMS];
+   logic [7:0]  item_len_m3 [ITEMS];
+   logic [14:0] item_dist_m1 [ITEMS];
++  logic        e2_len_at_least [NUM_CAND][NUM_CAND];
++  int          item_source [ITEMS];
+   logic        root_take;
+ 
+   // e3
+@@ -360,26 +362,49 @@ module lzp_dp
      e2_lit_cost <= e1_lit_cost;
    end
  
 -  // e2: minimum over the candidates up to the two inputs of the root node, lowest index on
 -  // equal cost
++  // The length compares for the ties in e2 are registered from e1, because a compare in e2 sits in
++  // series before the node that it breaks the tie of. Only the pairs that can meet in a node are read.
++  always_ff @(posedge clk) begin
++    for (int a = 0; a < NUM_CAND; a++) begin
++      for (int b = 0; b < NUM_CAND; b++) begin
++        e2_len_at_least[a][b] <= e1_len_m3[a] >= e1_len_m3[b];
++      end
++    end
++  end
++
 +  // e2: minimum over the candidates up to the two inputs of the root node, the longer match
 +  // and then the lower index on equal cost
    for (genvar j = 0; j < NUM_CAND; j++) begin : g_leaf
      assign item_cost[j] = e2_cost[j];
      assign item_valid[j] = e2_cand_valid[j];
-@@ -377,7 +377,7 @@ module lzp_dp
+     assign item_len_m3[j] = e2_len_m3[j];
+     assign item_dist_m1[j] = e2_dist_m1[j];
++    assign item_source[j] = j;
+   end
+ 
+   for (genvar k = 0; k < NODES - 1; k++) begin : g_min
+     localparam int A = node_input(k, 0);
+     localparam int B = node_input(k, 1);
++    logic tie_take_a;
+     logic take_a;
+ 
++    always_comb begin
++      tie_take_a = 1'b0;
++      for (int a = 0; a < NUM_CAND; a++) begin
++        for (int b = 0; b < NUM_CAND; b++) begin
++          if (item_source[A] == a && item_source[B] == b) begin
++            tie_take_a = e2_len_at_least[a][b];
++          end
++        end
++      end
++    end
++
+     lzp_min_node u_min (
+       .a_cost    (item_cost[A]),
        .a_valid   (item_valid[A]),
        .b_cost    (item_cost[B]),
        .b_valid   (item_valid[B]),
 -      .tie_take_a(1'b1),
-+      .tie_take_a(item_len_m3[A] >= item_len_m3[B]),
++      .tie_take_a(tie_take_a),
        .take_a    (take_a)
      );
  
-@@ -401,15 +401,15 @@ module lzp_dp
+@@ -387,6 +412,7 @@ module lzp_dp
+     assign item_valid[NUM_CAND + k] = item_valid[A] || item_valid[B];
+     assign item_len_m3[NUM_CAND + k] = take_a ? item_len_m3[A] : item_len_m3[B];
+     assign item_dist_m1[NUM_CAND + k] = take_a ? item_dist_m1[A] : item_dist_m1[B];
++    assign item_source[NUM_CAND + k] = take_a ? item_source[A] : item_source[B];
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -403,15 +429,15 @@ module lzp_dp
    end
  
    // e3: the root node of the minimum, and the literal step against both of its inputs, which
@@ -55,7 +105,7 @@ index fd10220..9d22532 100644
      .take_a    (root_take)
    );
  
-@@ -420,7 +420,7 @@ module lzp_dp
+@@ -422,7 +448,7 @@ module lzp_dp
      .a_valid   (1'b1),
      .b_cost    (e3_a_cost),
      .b_valid   (e3_a_valid),
@@ -64,7 +114,7 @@ index fd10220..9d22532 100644
      .take_a    (literal_beats_a)
    );
  
-@@ -429,7 +429,7 @@ module lzp_dp
+@@ -431,7 +457,7 @@ module lzp_dp
      .a_valid   (1'b1),
      .b_cost    (e3_b_cost),
      .b_valid   (e3_b_valid),
@@ -74,7 +124,7 @@ index fd10220..9d22532 100644
    );
  
 diff --git a/tb/einbeck_lzp_tb.sv b/tb/einbeck_lzp_tb.sv
-index ee5b090..8af1e08 100644
+index 7a878c2..c42ab81 100644
 --- a/tb/einbeck_lzp_tb.sv
 +++ b/tb/einbeck_lzp_tb.sv
 @@ -4,6 +4,8 @@ module einbeck_lzp_tb;
@@ -83,10 +133,10 @@ index ee5b090..8af1e08 100644
  
 +  // 0 for the base, 1 with the longest-tie rule of ECO 1
 +  localparam int REVISION = 1;
-   localparam int NUM_CAND = 4;
+   localparam int NUM_CAND = 6;
    localparam int TOKEN_BOUND = 900;
    localparam int CLEN_BEATS = 20;
-@@ -175,6 +177,13 @@ module einbeck_lzp_tb;
+@@ -175,6 +177,15 @@ module einbeck_lzp_tb;
    int census_no_distance = 0;
    int census_one_distance = 0;
  
@@ -94,13 +144,15 @@ index ee5b090..8af1e08 100644
 +  int census_path_literal_ties[NUM_CAND];
 +  int census_path_moves[NUM_CAND][NUM_CAND];
 +  int census_path_index_ties = 0;
++  int census_path_end_literal_ties = 0;
++  int census_path_end_moves = 0;
 +  int census_split_blocks = 0;
 +  int census_blocks = 0;
 +
    // protocol history
    logic prev_tok_valid = 1'b0;
    logic prev_tok_ready = 1'b0;
-@@ -227,6 +236,10 @@ module einbeck_lzp_tb;
+@@ -227,6 +238,10 @@ module einbeck_lzp_tb;
    function automatic void census_clear();
      foreach (census_pair_ties[first, second]) begin
        census_pair_ties[first][second] = 0;
@@ -111,7 +163,7 @@ index ee5b090..8af1e08 100644
      end
      foreach (census_short[length, phase]) begin
        census_short[length][phase] = 0;
-@@ -254,9 +267,17 @@ module einbeck_lzp_tb;
+@@ -254,9 +269,17 @@ module einbeck_lzp_tb;
      bit any;
      int used_distances;
      bit single_length;
@@ -129,7 +181,7 @@ index ee5b090..8af1e08 100644
      if (costs.size() != n + 1) begin
        report_error($sformatf("model gave %0d costs for a block of %0d positions", costs.size(), n));
        return;
-@@ -308,6 +329,40 @@ module einbeck_lzp_tb;
+@@ -308,6 +331,42 @@ module einbeck_lzp_tb;
              end
            end
          end
@@ -157,9 +209,11 @@ index ee5b090..8af1e08 100644
 +          end
 +          if (literal_step == best_cost) begin
 +            census_path_literal_ties[longest_tied]++;
++            census_path_end_literal_ties += position + length[longest_tied] == n;
 +          end else if (literal_step > best_cost) begin
 +            if (first_tied != longest_tied) begin
 +              census_path_moves[first_tied][longest_tied]++;
++              census_path_end_moves += position + length[longest_tied] == n;
 +            end
 +            census_path_index_ties += index_tied;
 +          end
@@ -170,7 +224,7 @@ index ee5b090..8af1e08 100644
        end
      end
      foreach (final_ll[symbol]) begin
-@@ -331,14 +386,47 @@ module einbeck_lzp_tb;
+@@ -331,14 +390,50 @@ module einbeck_lzp_tb;
      end
    endfunction
  
@@ -189,6 +243,8 @@ index ee5b090..8af1e08 100644
 +    end
 +    $display("census: on the path, literal ties by longest tied candidate%s, first to longest tied candidate%s, %0d ties decided by index",
 +             literals, moves, census_path_index_ties);
++    $display("census: %0d literal ties and %0d moves to a longer match that ends the block", census_path_end_literal_ties,
++             census_path_end_moves);
 +    $display("census: %0d of %0d blocks parse differently under revision %0d", census_split_blocks, census_blocks, REVISION >= 1 ? 0 : 1);
 +  endfunction
 +
@@ -212,13 +268,14 @@ index ee5b090..8af1e08 100644
 +        end
 +      end
 +    end
-+    if (census_path_index_ties == 0 || census_split_blocks == 0) begin
++    if (census_path_index_ties == 0 || census_split_blocks == 0 || census_path_end_literal_ties == 0
++        || census_path_end_moves == 0) begin
 +      tie_missing++;
 +    end
      for (int first = 0; first < NUM_CAND; first++) begin
        for (int second = first + 1; second < NUM_CAND; second++) begin
          pairs = {pairs, $sformatf(" %0d-%0d:%0d", first, second, census_pair_ties[first][second])};
-@@ -364,7 +452,7 @@ module einbeck_lzp_tb;
+@@ -364,7 +459,7 @@ module einbeck_lzp_tb;
               census_deepest, census_dropped, short_missing, end_missing);
      $display("census: %0d blocks with no match, %0d with a single distance symbol", census_no_distance, census_one_distance);
      if (census_literal_ties == 0 || census_length_ties == 0 || pair_missing > 0 || short_missing > 0 || end_missing > 0
@@ -227,7 +284,7 @@ index ee5b090..8af1e08 100644
        report_error("the directed blocks missed a case they were written for");
      end
    endfunction
-@@ -373,7 +461,16 @@ module einbeck_lzp_tb;
+@@ -373,7 +468,16 @@ module einbeck_lzp_tb;
    function automatic void frame_block();
      logic [31:0] tokens[$];
      logic [63:0] beats[$];
@@ -245,16 +302,19 @@ index ee5b090..8af1e08 100644
      census_block(block_words.size());
      if (beats.size() != CLEN_BEATS || tokens.size() == 0 || tokens[tokens.size() - 1][31:30] != 2'd2) begin
        report_error($sformatf("model gave %0d tokens and %0d beats for block %0d", tokens.size(), beats.size(), framed_blocks));
-@@ -1077,6 +1174,8 @@ module einbeck_lzp_tb;
-     add_block(KIND_LENGTH_MOD4, BLOCK_POSITIONS - 1, 1'b1);
-     add_block(KIND_ONE_DISTANCE, 900, 1'b1);
-     add_block(KIND_OVERRUN, 700, 1'b1);
+@@ -1111,6 +1215,11 @@ module einbeck_lzp_tb;
+     add_block(KIND_EVEN_TREE, BLOCK_POSITIONS, 1'b0);
+     add_block(KIND_EVEN_TREE, BLOCK_POSITIONS, 1'b0);
+     add_block(KIND_CHAIN_TREE, BLOCK_POSITIONS, 1'b0);
++
++    // cost ties between the literal and matches of different lengths, two of them at the block end
 +    add_block(KIND_LONGEST_TIE, BLOCK_POSITIONS, 1'b0);
-+    add_block(KIND_LONGEST_TIE, 120, 1'b1);
-     wait_drained(85000, "directed");
++    add_block(KIND_LONGEST_TIE, 1012, 1'b1);
++    add_block(KIND_LONGEST_TIE, 124, 1'b1);
+     wait_drained(100000, "directed");
      print_intervals();
      census_check();
-@@ -1435,7 +1534,7 @@ module einbeck_lzp_tb;
+@@ -1469,7 +1578,7 @@ module einbeck_lzp_tb;
  
      // register values after reset
      apb_expect(ADDR_CTRL, 32'hffff_ffff, 32'h0, 1'b0, "CTRL after reset");
@@ -263,7 +323,7 @@ index ee5b090..8af1e08 100644
      apb_expect(ADDR_BLOCKS, 32'hffff_ffff, 32'h0, 1'b0, "BLOCKS after reset");
      clk_wait(HIST_CLEAR_CYCLES + 100);
      apb_expect(ADDR_STATUS, 32'hffff_ffff, 32'h2, 1'b0, "STATUS when idle");
-@@ -1460,7 +1559,7 @@ module einbeck_lzp_tb;
+@@ -1494,7 +1603,7 @@ module einbeck_lzp_tb;
      apb_write(ADDR_REVISION, 32'hffff_ffff, 4'hf, 1'b0);
      apb_expect(ADDR_STATUS, 32'hffff_ffff, 32'h2, 1'b0, "STATUS after a write");
      apb_expect(ADDR_BLOCKS, 32'hffff_ffff, 32'h0, 1'b0, "BLOCKS after a write");
@@ -272,7 +332,7 @@ index ee5b090..8af1e08 100644
      apb_expect(ADDR_CTRL, 32'hffff_ffff, 32'h0, 1'b0, "CTRL after writes elsewhere");
  
      // other offsets read 0 and answer with an error
-@@ -1566,6 +1665,7 @@ module einbeck_lzp_tb;
+@@ -1610,6 +1719,7 @@ module einbeck_lzp_tb;
        end
      endcase
      $display("%0d blocks completed, %0d tokens, %0d cycles", done_blocks, tokens_total, cycle);
@@ -281,44 +341,58 @@ index ee5b090..8af1e08 100644
    end
  
 diff --git a/tb/lzp_tb_pkg.sv b/tb/lzp_tb_pkg.sv
-index 8d15c93..8e0b216 100644
+index 73a02a3..786043e 100644
 --- a/tb/lzp_tb_pkg.sv
 +++ b/tb/lzp_tb_pkg.sv
-@@ -22,7 +22,8 @@ package lzp_tb_pkg;
-     KIND_WIDE_COUNTS,
-     KIND_LARGE_COUNTS,
-     KIND_DIST_NEAR,
--    KIND_DIST_FAR
-+    KIND_DIST_FAR,
+@@ -25,7 +25,8 @@ package lzp_tb_pkg;
+     KIND_DIST_FAR,
+     KIND_ONE_HEAVY,
+     KIND_EVEN_TREE,
+-    KIND_CHAIN_TREE
++    KIND_CHAIN_TREE,
 +    KIND_LONGEST_TIE
    } block_kind_t;
  
    // xorshift64* generators, so that a seed gives the same stimulus in every simulator
-@@ -219,9 +220,23 @@ package lzp_tb_pkg;
+@@ -241,9 +242,37 @@ package lzp_tb_pkg;
      int base_distance;
      bit valid;
      logic [6:0] reserved;
 +    int tie_cases;
 +    int tie_case;
-+    int tie_short[15];
-+    int tie_long[15];
-+    int tie_twin[15];
-+    bit tie_literal[15];
++    int tie_short[39];
++    int tie_long[39];
++    int tie_twin[39];
++    bit tie_literal[39];
  
      words.delete();
  
 +    // slots at the first position of each tie unit, -1 for none: shorter match, longer match, a second
-+    // longer match at another distance, and the literal tie
-+    tie_cases = 15;
-+    tie_short = '{0, 0, 0, 1, 1, 2, -1, -1, -1, -1, 0, 0, 0, -1, 1};
-+    tie_long = '{1, 2, 3, 2, 3, 3, 0, 1, 2, 3, 3, 1, 2, 0, 0};
-+    tie_twin = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, 2, 3, 1, -1};
-+    tie_literal = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 0};
++    // longer match at another distance, and the literal tie. The first 15 units move the choice from
++    // every slot to every higher one, the next 10 tie the literal, 8 have the longer match in the lower
++    // slot, and the last 6 leave the choice to the index.
++    tie_cases = 39;
++    tie_short = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 4,
++                  -1, -1, -1, -1, -1, -1, 0, 1, 4, 5,
++                  1, 3, 5, 2, 3, 4, 5, 4,
++                  0, 0, -1, 1, -1, 3};
++    tie_long = '{1, 2, 3, 4, 5, 2, 3, 4, 5, 3, 4, 5, 4, 5, 5,
++                 0, 1, 2, 3, 4, 5, 3, 5, 2, 0,
++                 0, 2, 4, 0, 1, 0, 3, 1,
++                 1, 2, 0, 3, 4, 1};
++    tie_twin = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1,
++                 -1, -1, -1, -1, -1, -1, -1, -1, -1, -1,
++                 -1, -1, -1, -1, -1, -1, -1, -1,
++                 2, 3, 1, 5, 5, 5};
++    tie_literal = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
++                    1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
++                    0, 0, 0, 0, 0, 0, 0, 0,
++                    0, 0, 0, 0, 0, 0};
 +
      // literal counts for the deepest tree that 2,049 counts allow: with a leaf taken before an internal node of
      // equal weight, each new leaf must outweigh every leaf but the last, so depth 14 is the most a block reaches
      if (kind == KIND_DEEP_TREE) begin
-@@ -448,6 +463,40 @@ package lzp_tb_pkg;
+@@ -505,6 +534,51 @@ package lzp_tb_pkg;
            end
          end
  
@@ -331,6 +405,17 @@ index 8d15c93..8e0b216 100644
 +        KIND_LONGEST_TIE: begin
 +          literal = 8'h61;
 +          tie_case = (position / 8) % tie_cases;
++
++          // A block of whole units and four positions ends on a tie of a match of 3 and one of 4 that
++          // reaches the last position. After an odd number of units a match of 3 at the next position
++          // ties the literal step with both.
++          if (block_len % 8 == 4 && position == block_len - 4) begin
++            fields[1] = cand_field(1'b1, 3, 1);
++            fields[4] = cand_field(1'b1, 4, 9);
++          end
++          if (block_len % 8 == 4 && (block_len / 8) % 2 == 1 && position == block_len - 3) begin
++            fields[0] = cand_field(1'b1, 3, 1);
++          end
 +          if (position / 8 < block_len / 8) begin
 +            case (position % 8)
 +              0: begin

@@ -54,7 +54,7 @@ lassign [eco_register {u_ctrl_cdc.core_far3_drop} {u_ctrl_cdc.core_enable$_SDFFE
 set core_state [state_of core_far3 $core_complement]
 set request_seen [state_of request_seen [eco_state_complement {u_ctrl_cdc.u_request_sync.stage2$_DFF_P_}]]
 set core_load [eco_net core_far3_load]
-eco_cell AND3x1_ASAP7_75t_L core_far3_load [list A $core_reset B $request_seen C [eco_state_complement {u_ctrl_cdc.ack$_SDFFE_PP0P_}] Y $core_load]
+eco_cell AND3x1_ASAP7_75t_L core_far3_load [list A $core_reset B $request_seen C [eco_state_complement {u_ctrl_cdc.ack$_SDFF_PP0_}] Y $core_load]
 set next [load_or_hold core_far3 $core_load $transfer_state $core_reset $core_state]
 eco_reconnect [[eco_inst u_ctrl_cdc.core_far3_drop] findITerm D] $next
 
@@ -71,7 +71,7 @@ eco_reconnect [[eco_inst u_input.far3_block] findITerm D] $next
 # valid bit unless the word is loading, the block's copy is set, no bit of its shortened length
 # minus 3 is set and some bit of its distance minus 1 from 4,096 up is set.
 set loading_complement [eco_state_complement {u_input.word_valid$_SDFF_PP0_}]
-for {set candidate 0} {$candidate < 4} {incr candidate} {
+for {set candidate 0} {[[ord::get_db_block] findInst "u_input.pos_cand\\\[[expr {24 * $candidate + 23}]\\\]\$_DFFE_PP_"] ne "NULL"} {incr candidate} {
   set base [expr {24 * $candidate}]
   set length {}
   for {set bit 0} {$bit < 8} {incr bit} {
@@ -96,6 +96,8 @@ for {set candidate 0} {$candidate < 4} {incr candidate} {
   eco_cell AND2x2_ASAP7_75t_L cand${candidate}_valid [list A [$valid_term getNet] B $kept Y $valid]
   eco_reconnect $valid_term $valid
 }
+
+puts "eco: far length-3 rule on $candidate candidates"
 
 # REVISION reads 2: the read of address 0x00c that ECO 1 put on prdata[0] moves to prdata[1],
 # which also takes CTRL bit 1 on a read of address 0

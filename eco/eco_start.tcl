@@ -46,9 +46,11 @@ proc eco_cell {master_name name connections} {
 }
 
 # A scan flop named as its register in the changed RTL, on the clock leaf, scan enable and chain of
-# a neighbouring register of the start: it follows the neighbour in its chain. Returns the nets of
-# its D input and its QN output.
-proc eco_register {name neighbour} {
+# a neighbouring register of the start: it follows the neighbour in its chain. Its nets are named
+# after label, and its D input takes the net data if one is given. Returns the nets of its D input
+# and its QN output.
+proc eco_register {name neighbour {label ""} {data ""}} {
+  if {$label eq ""} { set label $name }
   global eco_cells eco_touched
   set next_to [eco_inst $neighbour]
   set clock [[$next_to findITerm CLK] getNet]
@@ -76,8 +78,8 @@ proc eco_register {name neighbour} {
   if {[llength $followers] != 1} { error "eco: $neighbour leads [llength $followers] chain pins, not one" }
   set chain [[lindex $followers 0] getNet]
 
-  set data [eco_net ${name}_d]
-  set state [eco_net ${name}_qn]
+  if {$data eq ""} { set data [eco_net ${label}_d] }
+  set state [eco_net ${label}_qn]
   set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   foreach {pin net} [list CLK $clock SE $enable SI $chain D $data QN $state] {
@@ -125,9 +127,10 @@ proc eco_state_complement {name} {
   return [[[eco_inst $name] findITerm QN] getNet]
 }
 
-# the instance and pin inside a kept module that read one of its ports, from the synthesized
-# netlist that the start was built from. Each instance of the module's body ends with ");".
-proc eco_port_reader {module port} {
+# the instance and pin inside a kept module that read one of its input ports, or that drive an
+# output port (pin Y), from the synthesized netlist that the start was built from. Each instance
+# of the module's body ends with ");".
+proc eco_port_pins {module port} {
   set file [open $::env(ECO_SYNTH_NETLIST)]
   set text [read $file]
   close $file
@@ -141,6 +144,20 @@ proc eco_port_reader {module port} {
       if {[string trim $net] eq $port} { lappend found [list $inst $pin] }
     }
   }
+  return $found
+}
+
+proc eco_port_reader {module port} {
+  set found [eco_port_pins $module $port]
   if {[llength $found] != 1} { error "eco: $module reads $port at [llength $found] pins, not one" }
+  return [lindex $found 0]
+}
+
+proc eco_port_driver {module port} {
+  set found {}
+  foreach pin [eco_port_pins $module $port] {
+    if {[lindex $pin 1] eq "Y"} { lappend found $pin }
+  }
+  if {[llength $found] != 1} { error "eco: $port of $module is driven at [llength $found] pins, not one" }
   return [lindex $found 0]
 }

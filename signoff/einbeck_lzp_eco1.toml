@@ -10,8 +10,8 @@ gds = "build/einbeck_lzp_eco1/final/einbeck_lzp.gds"
 [frozen]
 start = "build/einbeck_lzp/final/einbeck_lzp.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["u_dp.*._085__*"]
-reason = "ECO 1 adds logic beside the DP engine's minimum and the APB read data and moves no cell of the base. The tie cells that held the nodes' tie-break inputs high (named after the input's inverter, _085_) drive nothing afterwards and are removed."
+except = ["u_dp.*_099__*", "u_dp.e2_len_at_least*"]
+reason = "ECO 1 adds logic beside the DP engine's minimum and the APB read data and moves no cell of the base. Its seven length-compare flops join the clock leaves and scan chains of the E2 length registers beside them. The tie cells that held the nodes' tie-break inputs high (named after the input's AND gate, _099_) drive nothing afterwards and are removed."
 
 [[goal]]
 figure = "cells_added"
