@@ -8,4 +8,5 @@ with 20 SRAM macros at 800 MHz.
 * `Interface <interface.rst>`_
 * `Microarchitecture <microarchitecture.rst>`_
 * `Floorplan, clocking and power <floorplan.rst>`_
+* `Integration <integration.rst>`_
 * `Design review <design_review.rst>`_

@@ -124,7 +124,7 @@ index 815088a..f1d3856 100644
    );
  
 diff --git a/tb/einbeck_lzp_tb.sv b/tb/einbeck_lzp_tb.sv
-index 7a878c2..c42ab81 100644
+index 7a878c2..02bcc24 100644
 --- a/tb/einbeck_lzp_tb.sv
 +++ b/tb/einbeck_lzp_tb.sv
 @@ -4,6 +4,8 @@ module einbeck_lzp_tb;
@@ -136,7 +136,7 @@ index 7a878c2..c42ab81 100644
    localparam int NUM_CAND = 6;
    localparam int TOKEN_BOUND = 900;
    localparam int CLEN_BEATS = 20;
-@@ -175,6 +177,15 @@ module einbeck_lzp_tb;
+@@ -175,6 +177,16 @@ module einbeck_lzp_tb;
    int census_no_distance = 0;
    int census_one_distance = 0;
  
@@ -146,13 +146,14 @@ index 7a878c2..c42ab81 100644
 +  int census_path_index_ties = 0;
 +  int census_path_end_literal_ties = 0;
 +  int census_path_end_moves = 0;
++  int census_path_literal_multi = 0;
 +  int census_split_blocks = 0;
 +  int census_blocks = 0;
 +
    // protocol history
    logic prev_tok_valid = 1'b0;
    logic prev_tok_ready = 1'b0;
-@@ -227,6 +238,10 @@ module einbeck_lzp_tb;
+@@ -227,6 +239,10 @@ module einbeck_lzp_tb;
    function automatic void census_clear();
      foreach (census_pair_ties[first, second]) begin
        census_pair_ties[first][second] = 0;
@@ -163,7 +164,7 @@ index 7a878c2..c42ab81 100644
      end
      foreach (census_short[length, phase]) begin
        census_short[length][phase] = 0;
-@@ -254,9 +269,17 @@ module einbeck_lzp_tb;
+@@ -254,9 +270,17 @@ module einbeck_lzp_tb;
      bit any;
      int used_distances;
      bit single_length;
@@ -181,7 +182,7 @@ index 7a878c2..c42ab81 100644
      if (costs.size() != n + 1) begin
        report_error($sformatf("model gave %0d costs for a block of %0d positions", costs.size(), n));
        return;
-@@ -308,6 +331,42 @@ module einbeck_lzp_tb;
+@@ -308,6 +332,43 @@ module einbeck_lzp_tb;
              end
            end
          end
@@ -209,6 +210,7 @@ index 7a878c2..c42ab81 100644
 +          end
 +          if (literal_step == best_cost) begin
 +            census_path_literal_ties[longest_tied]++;
++            census_path_literal_multi += first_tied != longest_tied && length[first_tied] != length[longest_tied];
 +            census_path_end_literal_ties += position + length[longest_tied] == n;
 +          end else if (literal_step > best_cost) begin
 +            if (first_tied != longest_tied) begin
@@ -224,7 +226,7 @@ index 7a878c2..c42ab81 100644
        end
      end
      foreach (final_ll[symbol]) begin
-@@ -331,14 +390,50 @@ module einbeck_lzp_tb;
+@@ -331,14 +392,51 @@ module einbeck_lzp_tb;
      end
    endfunction
  
@@ -245,6 +247,7 @@ index 7a878c2..c42ab81 100644
 +             literals, moves, census_path_index_ties);
 +    $display("census: %0d literal ties and %0d moves to a longer match that ends the block", census_path_end_literal_ties,
 +             census_path_end_moves);
++    $display("census: %0d literal ties with tied candidates of different lengths", census_path_literal_multi);
 +    $display("census: %0d of %0d blocks parse differently under revision %0d", census_split_blocks, census_blocks, REVISION >= 1 ? 0 : 1);
 +  endfunction
 +
@@ -269,13 +272,13 @@ index 7a878c2..c42ab81 100644
 +      end
 +    end
 +    if (census_path_index_ties == 0 || census_split_blocks == 0 || census_path_end_literal_ties == 0
-+        || census_path_end_moves == 0) begin
++        || census_path_end_moves == 0 || census_path_literal_multi == 0) begin
 +      tie_missing++;
 +    end
      for (int first = 0; first < NUM_CAND; first++) begin
        for (int second = first + 1; second < NUM_CAND; second++) begin
          pairs = {pairs, $sformatf(" %0d-%0d:%0d", first, second, census_pair_ties[first][second])};
-@@ -364,7 +459,7 @@ module einbeck_lzp_tb;
+@@ -364,7 +462,7 @@ module einbeck_lzp_tb;
               census_deepest, census_dropped, short_missing, end_missing);
      $display("census: %0d blocks with no match, %0d with a single distance symbol", census_no_distance, census_one_distance);
      if (census_literal_ties == 0 || census_length_ties == 0 || pair_missing > 0 || short_missing > 0 || end_missing > 0
@@ -284,7 +287,7 @@ index 7a878c2..c42ab81 100644
        report_error("the directed blocks missed a case they were written for");
      end
    endfunction
-@@ -373,7 +468,16 @@ module einbeck_lzp_tb;
+@@ -373,7 +471,16 @@ module einbeck_lzp_tb;
    function automatic void frame_block();
      logic [31:0] tokens[$];
      logic [63:0] beats[$];
@@ -302,7 +305,7 @@ index 7a878c2..c42ab81 100644
      census_block(block_words.size());
      if (beats.size() != CLEN_BEATS || tokens.size() == 0 || tokens[tokens.size() - 1][31:30] != 2'd2) begin
        report_error($sformatf("model gave %0d tokens and %0d beats for block %0d", tokens.size(), beats.size(), framed_blocks));
-@@ -1111,6 +1215,11 @@ module einbeck_lzp_tb;
+@@ -1111,6 +1218,11 @@ module einbeck_lzp_tb;
      add_block(KIND_EVEN_TREE, BLOCK_POSITIONS, 1'b0);
      add_block(KIND_EVEN_TREE, BLOCK_POSITIONS, 1'b0);
      add_block(KIND_CHAIN_TREE, BLOCK_POSITIONS, 1'b0);
@@ -314,7 +317,7 @@ index 7a878c2..c42ab81 100644
      wait_drained(100000, "directed");
      print_intervals();
      census_check();
-@@ -1469,7 +1578,7 @@ module einbeck_lzp_tb;
+@@ -1469,7 +1581,7 @@ module einbeck_lzp_tb;
  
      // register values after reset
      apb_expect(ADDR_CTRL, 32'hffff_ffff, 32'h0, 1'b0, "CTRL after reset");
@@ -323,7 +326,7 @@ index 7a878c2..c42ab81 100644
      apb_expect(ADDR_BLOCKS, 32'hffff_ffff, 32'h0, 1'b0, "BLOCKS after reset");
      clk_wait(HIST_CLEAR_CYCLES + 100);
      apb_expect(ADDR_STATUS, 32'hffff_ffff, 32'h2, 1'b0, "STATUS when idle");
-@@ -1494,7 +1603,7 @@ module einbeck_lzp_tb;
+@@ -1494,7 +1606,7 @@ module einbeck_lzp_tb;
      apb_write(ADDR_REVISION, 32'hffff_ffff, 4'hf, 1'b0);
      apb_expect(ADDR_STATUS, 32'hffff_ffff, 32'h2, 1'b0, "STATUS after a write");
      apb_expect(ADDR_BLOCKS, 32'hffff_ffff, 32'h0, 1'b0, "BLOCKS after a write");
@@ -332,7 +335,7 @@ index 7a878c2..c42ab81 100644
      apb_expect(ADDR_CTRL, 32'hffff_ffff, 32'h0, 1'b0, "CTRL after writes elsewhere");
  
      // other offsets read 0 and answer with an error
-@@ -1610,6 +1719,7 @@ module einbeck_lzp_tb;
+@@ -1610,6 +1722,7 @@ module einbeck_lzp_tb;
        end
      endcase
      $display("%0d blocks completed, %0d tokens, %0d cycles", done_blocks, tokens_total, cycle);
