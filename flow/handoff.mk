@@ -47,10 +47,14 @@ $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$$(TOP)_$$(corner).spef):
 	mkdir -p $$($(1)_LOGS)
 	cp $$($(1)_FINAL)/$$(TOP).spef $$@
 
-# the constraints of each mode
-$$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$$(TOP)_$$(mode).sdc): $$($(1)_HANDOFF)/$$(TOP)_%.sdc: constraints/%.sdc
+# the constraints of each mode, with the port budgets' reference registers of this layout
+$$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$$(TOP)_$$(mode).sdc): $$($(1)_HANDOFF)/$$(TOP)_%.sdc: constraints/%.sdc \
+  $$($(1)_HANDOFF)/$$(TOP)_slow.spef $$($(1)_FINAL)/$$(TOP).odb flow/handoff_sdc.tcl $$(HANDOFF_SCRIPTS)
 	mkdir -p $$($(1)_LOGS)
-	cp $$< $$@
+	$$($(1)_ENV) SDC_FILE=$$< HANDOFF_SDC_IN=$$< HANDOFF_SDC_OUT=$$@ HANDOFF_SPEF=$$($(1)_HANDOFF)/$$(TOP)_slow.spef \
+	  $$(RUN_LAYOUT) flow/handoff_sdc.tcl > $$($(1)_LOGS)/sdc_$$*.log 2>&1 \
+	  || { tail -20 $$($(1)_LOGS)/sdc_$$*.log; rm -f $$@; exit 1; }
+	grep -h "^handoff" $$($(1)_LOGS)/sdc_$$*.log
 
 # the timing models' constraints, without the driving cell
 $$($(1)_LOGS)/views.sdc: $$(FUNC_SDC)
