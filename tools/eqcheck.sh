@@ -1,5 +1,7 @@
 #!/bin/bash
 # eqcheck of a layout netlist against the RTL: tools/eqcheck.sh NETLIST STAGES FILES OUT
+# STAGES is one folder of synthesis stages, or several separated by ':' (an ECO's netlist takes
+# the base's stages and those of its own patched RTL).
 # The reference comes from gatesyn ref, both without the scan outputs; scan_en and
 # scan_mode are held at 0, and both resets are applied first.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real OUT with the
@@ -47,7 +49,15 @@ text = re.sub(r"^(\s*)output\s+(\[16:0\])\s*scan_out\s*;", r"\1wire \2 scan_out;
 open(sys.argv[2], "w").write(text)
 PYTHON
 
-cp -r "$stages" "$out/inputs/stages"
+hints=()
+index=0
+IFS=: read -ra stage_dirs <<< "$stages"
+for dir in "${stage_dirs[@]}"; do
+  cp -r "$dir" "$out/inputs/stages$index"
+  hints+=("'inputs/stages$index'")
+  index=$((index + 1))
+done
+hint_list=$(IFS=,; echo "${hints[*]}")
 
 # the proof takes golden_x free, under which an x of the reference must match every value, so
 # the RTL must make none
@@ -75,7 +85,7 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 6
-hints: ['inputs/stages']
+hints: [${hint_list}]
 threads: ${THREADS:-8}
 budget_wall_s: ${EQUIVALENCE_WALL_S:-1500}
 report_json: 'report.json'
