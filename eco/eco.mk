@@ -10,7 +10,7 @@ eco2_PATCHES := eco/eco1.patch eco/eco2.patch
 eco2_START := build/$(TOP)_eco1/final/$(TOP).odb
 eco2_CHAINS := build/$(TOP)_eco1/final/scan_chains.tsv
 
-.PHONY: eco1 eco2 eco1-signoff eco2-signoff eco1-checks eco2-checks
+.PHONY: eco1 eco2 eco1-signoff eco2-signoff eco1-checks eco2-checks eco1-eqcheck eco2-eqcheck
 
 # $(1) is the revision's name
 define eco_rules
@@ -48,6 +48,12 @@ $(1): $$($(1)_DIR)/final/$$(TOP).gds $$($(1)_DIR)/synth/$$(TOP).v
 $(1)-signoff: $(1)
 	signoff run signoff/$$(TOP)_$(1).toml -j 8 $$(SIGNOFF_ARGS) 2>&1 | tee $$($(1)_DIR)/signoff.log; test $$$${PIPESTATUS[0]} -eq 0; \
 	  verdict=$$$$?; $$(MAKE) $(1)-checks; checks=$$$$?; test $$$$verdict -eq 0 -a $$$$checks -eq 0
+
+# the final netlist against the patched RTL, with the revision's synthesis stages and the base's
+# as hints, since the netlist is the base's with the change's cells
+$(1)-eqcheck: $$($(1)_DIR)/final/$$(TOP).odb $$($(1)_DIR)/synth/$$(TOP).v
+	$$(RUN_EQUIVALENCE) $$($(1)_DIR)/final/$$(TOP).v $$($(1)_DIR)/synth/stages:$$(BUILD)/synth/stages \
+	  $$($(1)_DIR)/src/rtl/files.f $$($(1)_DIR)/eqcheck
 
 $(1)-checks: $$($(1)_DIR)/final/$$(TOP).odb
 	for corner in slow fast; do \
