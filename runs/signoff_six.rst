@@ -127,5 +127,13 @@ The IR and power figures rest on the specification's memory power and are estima
 The unit bench of the scheduler (``tests/unit/lzp_sched_tb.sv``, run by hand with the simulator)
 passes its own checks but ends with exit 1 on 59,897 firings of the assertion "end-of-block
 tokens more than three blocks ahead of the final builds". It fails the same way on the RTL before
-this freeze. The unit benches are not part of CI or the sign-off, and the cause, the bench's
-stimulus or the assertion, is not yet found.
+this freeze. The unit benches are not part of CI or the sign-off. The cause was found later in
+the bench: it left the scheduler's ``eob_sent`` input open and ended final builds while
+``beats_allowed`` was low, both older than the ports and the assertion. In four-state simulation
+the open input made the count of sent end-of-block tokens unknown from cycle 5 on, which fired the
+assertion in every cycle. The bench now models the token port and the beat hold, checks
+``beats_allowed`` against the counts in every cycle, and exits 1 on an error. It passes 15 runs in
+the four-state simulator (five tests, seeds 1 to 3) and 40 in Verilator (seeds 1 to 8), and still
+fails on scratch copies of the RTL with ``beats_allowed`` tied high or the assertion's bound at 2.
+A copy in which a traceback starts without taking the final build's copy was caught only in two of
+15 runs, so that fault stays weakly covered by this bench.

@@ -67,6 +67,8 @@ module lzp_sched_tb;
   logic [11:0] tr_len;
   logic        tr_last;
   logic        tr_done;
+  logic        eob_sent;
+  logic        beats_allowed;
   logic        idle;
   logic [31:0] blocks;
 
@@ -102,6 +104,8 @@ module lzp_sched_tb;
     .tr_len       (tr_len),
     .tr_last      (tr_last),
     .tr_done      (tr_done),
+    .eob_sent     (eob_sent),
+    .beats_allowed(beats_allowed),
     .idle         (idle),
     .blocks       (blocks)
   );
@@ -275,6 +279,13 @@ module lzp_sched_tb;
   int build_timer;
   int build_length;
   bit build_final;
+  bit beat_phase;
+  bit beat_held;
+
+  // the last CLEN_BEATS cycles of a final build each transfer a beat, and the top level
+  // blocks that transfer while beats_allowed is low
+  assign beat_phase = huff_busy && build_final && (build_timer >= build_length - CLEN_BEATS) && (build_timer <= build_length - 1);
+  assign beat_held = beat_phase && !beats_allowed;
 
   always @(posedge clk) begin
     cost_copied <= 1'b0;
@@ -293,7 +304,7 @@ module lzp_sched_tb;
       end else begin
         build_length <= (cost_cycles > 0) ? cost_cycles : random_range(400, 440);
       end
-    end else if (huff_busy) begin
+    end else if (huff_busy && !beat_held) begin
       build_timer <= build_timer + 1;
       if (build_timer == COPY_CYCLES) begin
         cost_copied <= !build_final;
@@ -338,21 +349,60 @@ module lzp_sched_tb;
   // traceback: n + 1 tokens, latency, and holds of up to 64 cycles
   int  tr_timer;
   int  tr_length;
+  int  tr_hold;
   bit  tr_busy;
+
+  // token port: eob_sent comes with tr_done when tok_ready is high. A count hold at the end of
+  // the traceback lets it come a few cycles before tr_done, and a tok_ready stall keeps the
+  // token in the output stage long after it.
+  int  eob_offset;
+  int  eob_wait;
+  bit  eob_early;
 
   always @(posedge clk) begin
     tr_done <= 1'b0;
+    eob_sent <= 1'b0;
     if (!rst_n) begin
       tr_busy <= 1'b0;
-    end else if (tr_start) begin
-      tr_busy <= 1'b1;
-      tr_timer <= 1;
-      tr_length <= tr_len + 1 + TRACE_LATENCY + (output_stalls ? random_range(0, 64) : 0) + ((long_stalls && (($urandom % 3) == 0)) ? random_range(1, 9000) : 0);
-    end else if (tr_busy) begin
-      tr_timer <= tr_timer + 1;
-      if (tr_timer == tr_length - 1) begin
-        tr_done <= 1'b1;
-        tr_busy <= 1'b0;
+      eob_wait <= -1;
+    end else begin
+      if (tr_start) begin
+        tr_hold = output_stalls ? random_range(0, 64) : 0;
+        tr_busy <= 1'b1;
+        tr_timer <= 1;
+        eob_early <= 1'b0;
+        tr_length <= tr_len + 1 + TRACE_LATENCY + tr_hold + ((long_stalls && (($urandom % 3) == 0)) ? random_range(1, 9000) : 0);
+        if (!output_stalls) begin
+          eob_offset <= 0;
+        end else if (($urandom % 4) == 0) begin
+          eob_offset <= -random_range(0, (tr_hold < 8) ? tr_hold : 8);
+        end else begin
+          eob_offset <= random_range(0, 64) + ((long_stalls && (($urandom % 3) == 0)) ? random_range(1, 9000) : 0);
+        end
+      end else if (tr_busy) begin
+        tr_timer <= tr_timer + 1;
+        if ((eob_offset < 0) && (tr_timer == tr_length - 1 + eob_offset) && (eob_wait < 0)) begin
+          eob_sent <= 1'b1;
+          eob_early <= 1'b1;
+        end
+
+        // the output stage holds two words, so this end-of-block token waits for the previous one
+        if ((tr_timer >= tr_length - 1) && (eob_wait < 0)) begin
+          tr_done <= 1'b1;
+          tr_busy <= 1'b0;
+          if ((eob_offset <= 0) && !eob_early) begin
+            eob_sent <= 1'b1;
+          end else if (eob_offset > 0) begin
+            eob_wait <= eob_offset - 1;
+          end
+        end
+      end
+
+      if (eob_wait == 0) begin
+        eob_sent <= 1'b1;
+        eob_wait <= -1;
+      end else if (eob_wait > 0) begin
+        eob_wait <= eob_wait - 1;
       end
     end
   end
@@ -371,6 +421,7 @@ module lzp_sched_tb;
   int n_dp_done;
   int n_tr_start;
   int n_tr_done;
+  int n_eob_sent;
   int greedy_len_seen [int];
   bit greedy_last_seen [int];
   int greedy_done_cycle;
@@ -411,6 +462,7 @@ module lzp_sched_tb;
       n_dp_done = 0;
       n_tr_start = 0;
       n_tr_done = 0;
+      n_eob_sent = 0;
       greedy_len_seen.delete();
       greedy_last_seen.delete();
       completions.delete();
@@ -426,6 +478,9 @@ module lzp_sched_tb;
 
       // idle only when every block has completed
       if (idle && (n_begin != n_final_done)) fail("idle with blocks in flight");
+
+      // beats only while fewer final builds have finished than end-of-block tokens have left
+      if (beats_allowed !== (n_eob_sent > n_final_done)) fail($sformatf("beats_allowed %b with %0d end-of-block tokens sent and %0d final builds done", beats_allowed, n_eob_sent, n_final_done));
 
       // admission as the scheduler sees this cycle, checked against the next cycle's start
       admit_now = (n_greedy == n_cost_start) && (in_pass ? ((accepted < 12'(BLOCK_POSITIONS - FINAL_CYCLES)) || stalled) : (n_begin == n_greedy));
@@ -465,6 +520,7 @@ module lzp_sched_tb;
       if (cost_done) n_cost_done++;
       if (final_copied) n_final_copy++;
       if (final_done) begin
+        if (n_eob_sent <= n_final_done) fail($sformatf("block %0d complete before its end-of-block token left", n_final_done));
         n_final_done++;
         total_done++;
         completions.push_back(cycle);
@@ -495,6 +551,10 @@ module lzp_sched_tb;
       end
       if (tr_busy && (tr_parity != 1'((n_tr_start - 1) % 2))) fail("traceback parity changed during the traceback");
       if (tr_done) n_tr_done++;
+      if (eob_sent) begin
+        if (n_eob_sent >= n_tr_start) fail($sformatf("end-of-block token %0d without a traceback", n_eob_sent));
+        n_eob_sent++;
+      end
 
       // low time of the input ready between blocks
       if (ready_was && !cand_ready && !pass_active) begin
@@ -590,8 +650,7 @@ module lzp_sched_tb;
         target_blocks = 10;
       end
       default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
+        $fatal(1, "BENCH FAIL unknown test %s", test_name);
       end
     endcase
 
@@ -648,11 +707,10 @@ module lzp_sched_tb;
       if (cost_wait_max > 2) fail("cost build waited for a final build");
       if (interval_max > SPACING + latency_max) fail("interval beyond spacing and source latency");
     end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
+    if (errors != 0) begin
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     end
+    $display("BENCH PASS");
     $finish;
   end
 
