@@ -40,9 +40,9 @@ The block is a rectangle, derived in the specification (Outline) and fixed at RT
      - 45.99%
 
 Signals route on M2 to M7, and M1 is used only inside cells and for pin access. M8 and M9 carry
-power only. The top routes no signal over the block. M1 to M7 are obstructed over the whole die
-in the abstract, and M8 and M9 hold the block's grid over the whole core, which the top joins on
-M9.
+power only. The top routes no signal over the block. The abstract obstructs every routing layer,
+M1 to M9, over the whole die, since the block's wiring uses M1 to M7 and its grid M8 and M9, which
+the top joins on M9.
 
 .. list-table::
    :header-rows: 1
@@ -89,18 +89,23 @@ Hand-off views
    * - SPEF
      - extracted parasitics, one file for each corner, slow and fast
    * - SDC
-     - one file for each mode, ``func`` and ``shift``, as in ``constraints/``
+     - one file for each mode, ``func`` and ``shift``, as in ``constraints/`` with the reference
+       register of the port budgets named
    * - LEF abstract
      - the outline, every signal pin with its layer and position, the VDD and VSS pins on M9, and
-       obstructions on M1 to M7
+       obstructions on M1 to M9
    * - Liberty
      - a timing model at the slow and the fast corner, every arc from the ``clk`` or ``pclk`` pin
        with the block's clock tree inside it
 
-The SDC files take the reference of the port budgets from the sign-off command's SDC helpers
-(``at_mean_arrival``), which a top that reads them needs as well. The Liberty views are written
-from the functional constraints without the driving cell, so the top's own drivers time the
-inputs.
+Each revision's folder also holds setup and hold reports for both modes at both corners, a
+congestion report from a global route of the final placement, a static IR report and a README
+that lists the files. The constraints in ``constraints/`` take the reference register of the port
+budgets from the layout's clock arrivals through the sign-off command's SDC helper
+(``at_mean_arrival``). The handed-over SDC files name instead the register whose clock arrival at
+the slow corner is nearest the mean of all registers (``flow/handoff_sdc.tcl``), so that they read
+without the helper. The Liberty views are written from the
+functional constraints without the driving cell, so the top's own drivers time the inputs.
 
 Pins
 ----
@@ -561,8 +566,9 @@ Scan
 
 Every functional flop is a mux-D scan flop, and every clock gate is an ICG with ``scan_en`` as its
 test enable. The chains are stitched by location after the first global placement, so their order
-is that of each revision's netlist. ECO 2 adds four flops to existing chains, one for each word
-that carries CTRL.
+is that of each revision's netlist. ECO 1 adds seven flops (the registered length compares of
+the DP minimum) and ECO 2 four more (one for each word that carries CTRL), each behind a flop of
+the base in its chain.
 
 .. list-table::
    :header-rows: 1

@@ -12,14 +12,14 @@ index de98e5a..e67516d 100644
    logic        psel_q;
    logic        penable_q;
 diff --git a/rtl/lzp_dp.sv b/rtl/lzp_dp.sv
-index 815088a..f1d3856 100644
+index 815088a..9a03369 100644
 --- a/rtl/lzp_dp.sv
 +++ b/rtl/lzp_dp.sv
 @@ -129,6 +129,8 @@ module lzp_dp
    logic        item_valid [ITEMS];
    logic [7:0]  item_len_m3 [ITEMS];
    logic [14:0] item_dist_m1 [ITEMS];
-+  logic        e2_len_at_least [NUM_CAND][NUM_CAND];
++  logic [NUM_CAND-1:0] e2_len_at_least [NUM_CAND];
 +  int          item_source [ITEMS];
    logic        root_take;
  

@@ -147,3 +147,27 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,747.6
+   * - ECO 1 on the six-candidate base, compares in E2 (``eco_six.rst``)
+     - GDS; 116 cells added, 7 removed, none moved; E2 short of its 120 ps
+     - +27.2
+     - 0
+     - +10.2 fast
+     - 0
+     - 0
+     - not reported
+   * - ECO 1, compares registered from E1 (``eco_six.rst``)
+     - GDS; 130 cells added, 7 removed, none moved
+     - +156.6
+     - 0
+     - +8.8 fast
+     - 0
+     - 0
+     - not reported
+   * - ECO 2 on that database (``eco_six.rst``)
+     - GDS; 63 cells added, 1 removed, none moved
+     - +155.2
+     - 0
+     - +8.9 fast
+     - 0
+     - 0
+     - not reported
