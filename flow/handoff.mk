@@ -8,7 +8,7 @@ HANDOFF_MODES := func shift
 base_FINAL := $(BUILD)/final
 eco1_FINAL := build/$(TOP)_eco1/final
 eco2_FINAL := build/$(TOP)_eco2/final
-HANDOFF_SCRIPTS := flow/corners.tcl $(LAYOUT_SETTINGS)
+HANDOFF_SCRIPTS := flow/corners.tcl flow/handoff_session.tcl $(LAYOUT_SETTINGS)
 HANDOFF_LIMITS := signoff/$(TOP).limits.toml
 HANDOFF_SOURCES := flow/power_sources.toml
 # Switching for the IR drop, in transitions per clock period, on every net that no clock
@@ -51,7 +51,7 @@ $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$$(TOP)_$$(corner).spef):
 $$(foreach mode,$$(HANDOFF_MODES),$$($(1)_HANDOFF)/$$(TOP)_$$(mode).sdc): $$($(1)_HANDOFF)/$$(TOP)_%.sdc: constraints/%.sdc \
   $$($(1)_HANDOFF)/$$(TOP)_slow.spef $$($(1)_FINAL)/$$(TOP).odb flow/handoff_sdc.tcl $$(HANDOFF_SCRIPTS)
 	mkdir -p $$($(1)_LOGS)
-	$$($(1)_ENV) SDC_FILE=$$< HANDOFF_SDC_IN=$$< HANDOFF_SDC_OUT=$$@ HANDOFF_SPEF=$$($(1)_HANDOFF)/$$(TOP)_slow.spef \
+	$$($(1)_ENV) SDC_FILE=$$< CORNERS=slow HANDOFF_SDC_IN=$$< HANDOFF_SDC_OUT=$$@ HANDOFF_SPEF=$$($(1)_HANDOFF)/$$(TOP)_slow.spef \
 	  $$(RUN_LAYOUT) flow/handoff_sdc.tcl > $$($(1)_LOGS)/sdc_$$*.log 2>&1 \
 	  || { tail -20 $$($(1)_LOGS)/sdc_$$*.log; rm -f $$@; exit 1; }
 	grep -h "^handoff" $$($(1)_LOGS)/sdc_$$*.log

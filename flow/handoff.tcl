@@ -1,14 +1,6 @@
-source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/handoff_session.tcl
 
-set corner [lindex $corners 0]
 set model $::env(HANDOFF_MODEL)
-
-read_db $::env(HANDOFF_FINAL)/$design.odb
-source $platform/setRC.tcl
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # One corner per session: with two corners loaded the fast view took the slow corner's
 # clock-to-output. The constraints carry no driving cell, which would count into every arc.

@@ -1,17 +1,10 @@
-source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/handoff_session.tcl
 
-set corner [lindex $corners 0]
 set report_file $::env(HANDOFF_REPORT)
 set work $::env(HANDOFF_WORK)
 set activity $::env(HANDOFF_ACTIVITY)
 file mkdir $work
 
-read_db $::env(HANDOFF_FINAL)/$design.odb
-source $platform/setRC.tcl
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The platform gives the supply layers no resistance (PSM-0021), so they take the values of

@@ -1,15 +1,7 @@
-source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/handoff_session.tcl
 
 set source_sdc $::env(HANDOFF_SDC_IN)
 set out_sdc $::env(HANDOFF_SDC_OUT)
-
-# the slow corner with the final parasitics, as the sign-off reads the constraints at that corner
-read_db $::env(HANDOFF_FINAL)/$design.odb
-source $platform/setRC.tcl
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $source_sdc
-set_propagated_clock [all_clocks]
 
 # the register clock pin nearest the mean of the clock's arrivals, midway between early and
 # late; memories are left out

@@ -1,16 +1,7 @@
-source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/handoff_session.tcl
 
-set corner [lindex $corners 0]
 set mode $::env(HANDOFF_MODE)
 set report_file $::env(HANDOFF_REPORT)
-
-# parasitics ahead of the constraints, whose port budgets count from the extracted tree
-read_db $::env(HANDOFF_FINAL)/$design.odb
-source $platform/setRC.tcl
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 proc failing_endpoints {delay} {
   llength [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
