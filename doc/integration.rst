@@ -10,9 +10,9 @@ their sign-off configurations (``signoff/einbeck_lzp_eco1.toml``, ``signoff/einb
 hold frozen, so one floorplan slot serves all three. They differ in a few cells, which change the
 tie rule of the parse, REVISION and, on ECO 2, CTRL bit 1.
 
-Measured figures are those of the base, from the whole sign-off and the project's own checks
-recorded in runs/signoff_six.rst, unless a row names another record. The ECO revisions are being
-rebuilt on the six-candidate base, and their figures are listed as not yet measured.
+Measured figures of the base are from the whole sign-off and the project's own checks recorded
+in runs/signoff_six.rst and runs/release_1_0.rst, and those of the ECO revisions from
+runs/eco_six.rst and runs/release_1_0.rst, unless a row names another record.
 
 Outline and layers
 ------------------
@@ -616,51 +616,51 @@ Sign-off figures by revision
    * - Setup slack, ``func``, slow corner
      - 0 or better
      - +170.7 ps
-     - not yet measured
-     - not yet measured
+     - +156.6 ps (flow's extraction)
+     - +163.6 ps
    * - Hold slack, ``func``, fast corner
      - 0 or better
      - +11.4 ps
-     - not yet measured
-     - not yet measured
+     - +8.8 ps (flow's extraction)
+     - +9.8 ps
    * - Setup slack, ``shift``, slow corner
      - 0 or better
      - +184.9 ps
-     - not yet measured
-     - not yet measured
+     - +170.6 ps (flow's extraction)
+     - +157.8 ps
    * - Setup slack of the DP minimum (E2 to E3), slow corner
      - 120 ps at least
      - +175.5 ps (flow's extraction)
-     - not yet measured
-     - not yet measured
+     - +171.0 ps (flow's extraction)
+     - +171.0 ps, as ECO 1
    * - ``clk`` insertion, slow corner
      - 350 ps
      - 283.5 to 343.1 ps
-     - not yet measured
-     - not yet measured
+     - 283.6 to 343.3 ps
+     - 283.7 to 343.3 ps
    * - ``clk`` skew, slow corner
      - 80 ps
      - 59.6 ps
-     - not yet measured
-     - not yet measured
+     - 59.6 ps
+     - 59.6 ps
    * - Power on the workload (estimate)
      -
      - 156.9 mW
-     - not yet measured
-     - not yet measured
+     - not recorded
+     - 157.0 mW
    * - Static drop, VDD and VSS (estimate)
      - 3%
      - 2.22%, 2.17%
-     - not yet measured
-     - not yet measured
+     - not recorded
+     - 2.22%, 2.17%
    * - Cells added, cells moved
      - 150, 600
      -
-     - not yet measured
-     - not yet measured
+     - 130, 0
+     - 63, 0
 
-Base figures are from runs/signoff_six.rst. The ECO columns are filled from each revision's own
-whole sign-off and clock check once it is rebuilt on the six-candidate base.
+Base figures are from runs/signoff_six.rst, the ECO figures from runs/eco_six.rst and
+runs/release_1_0.rst. ECO 2's E2 and E3 are those of ECO 1, since ECO 2 adds nothing there.
 
 Open items
 ----------
@@ -674,5 +674,11 @@ Open items
 * DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them (runs/signoff_six.rst).
 * The GDS holds empty cells for the memories.
 * ``clk`` insertion and skew at the fast corner, and the ``pclk`` tree, are not measured.
-* The ECO revisions are not yet rebuilt on the six-candidate base. Their views and every figure in
-  their columns above follow from their rebuild and sign-off.
+* ECO 1 has no recorded whole sign-off (README, Release 1.0). Its column below gives the flow's
+  extraction and the project's own clock check where the sign-off's figure was not recorded.
+* The hand-off's own IR report (``build/handoff/<revision>/reports/ir_drop.rpt``) assumes more
+  switching than the workload and reads 2.63% on VDD and 2.92% on VSS for every revision. The
+  sign-off's figures in the table are the ones signed off.
+* The hand-off timing reports read the SDC with one reference register for both corners, so their
+  fast-corner hold (+7.7 to +8.4 ps) is a little below the sign-off's, which picks the reference
+  at each corner.

@@ -171,3 +171,11 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - not reported
+   * - release 1.0: base from a clean checkout of 102c7a4, ECO 2 at 3754b7e (``release_1_0.rst``)
+     - GDS; base SIGNOFF PASS; ECO 2 29 checks pass, ``record`` fails on stale rows
+     - +170.7 base, +163.6 ECO 2
+     - 0
+     - +11.4, +9.8 fast
+     - 0
+     - 0
+     - 8,747.6 base, 8,767.6 ECO 2

@@ -37,16 +37,16 @@ einbeck_lzp_eco2,bench_block_cycles,2290
 einbeck_lzp_eco2,bench_hold_block_cycles,2512
 einbeck_lzp_eco2,bench_latency_block_cycles,2294
 einbeck_lzp_eco2,bench_tokens_ahead,619
-einbeck_lzp_eco2,cell_area_um2,8298.05
-einbeck_lzp_eco2,core_area_um2,80867.9
-einbeck_lzp_eco2,die_area_um2,83358.9
+einbeck_lzp_eco2,cell_area_um2,8767.6
+einbeck_lzp_eco2,core_area_um2,97619
+einbeck_lzp_eco2,die_area_um2,1.0035e+05
 einbeck_lzp_eco2,excepted_endpoints,1780
 einbeck_lzp_eco2,exceptions,16
-einbeck_lzp_eco2,hold_slack_ns,0.013019
+einbeck_lzp_eco2,hold_slack_ns,0.009768
 einbeck_lzp_eco2,max_delays_ns,1.25
 einbeck_lzp_eco2,period_ns,1.25
-einbeck_lzp_eco2,power_mw,125.667
-einbeck_lzp_eco2,setup_slack_ns,0.133842
-einbeck_lzp_eco2,synth_cells,45778
-einbeck_lzp_eco2,timed_endpoints,35934
-einbeck_lzp_eco2,wire_length_um,415958
+einbeck_lzp_eco2,power_mw,157.02
+einbeck_lzp_eco2,setup_slack_ns,0.15779
+einbeck_lzp_eco2,synth_cells,48101
+einbeck_lzp_eco2,timed_endpoints,38518
+einbeck_lzp_eco2,wire_length_um,4.7196e+05

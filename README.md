@@ -5,7 +5,9 @@ with up to six candidate matches each from the match search engine, chooses for 
 block the sequence of literals and matches with the lowest cost in bits, and sends that sequence
 as tokens, followed by the block's final Huffman code lengths. The costs come from a greedy first
 pass over the same block. The design is one flat ASAP7 block, `einbeck_lzp`, at 800 MHz at the
-slow corner, with the sizing parameter `NUM_CAND` at 6 and 20 SRAM macros.
+slow corner, with the sizing parameter `NUM_CAND` at 6 and 20 SRAM macros. It is handed over in
+three revisions: the base, ECO 1 (the longest match wins an exact cost tie) and ECO 2 (CTRL bit 1,
+FAR3_DROP, drops length-3 matches farther than 4,096).
 
 ![Placed design](doc/images/placement.png)
 
@@ -14,40 +16,62 @@ strips in the north, five on either side of the centre aisle with the input stag
 pass, and the south band with the DP engine between its six window memories, the builder beside
 its two work memories to the west, and the histograms at the foot of the aisle.
 
-## Status
+## Release 1.0
 
-The base revision at six candidates is signed off: the whole sign-off of `runs/signoff_six.rst`
-gave SIGNOFF PASS with 28 checks, and the project's own checks of `make signoff` passed on the
-same layout (commit e271bf2). `signoff/pending` holds no open item for the base.
+Release 1.0 is commit 89a49ea, the last change to sources and scripts; later commits change only
+documents and run records. Its sign-off is recorded in `runs/release_1_0.rst`:
 
-ECO 1 and ECO 2 are not yet rebuilt on the six-candidate base. Their patches and scripts were
-made for the four-candidate base and no longer apply (`eco/eco1.patch` at the bench, `eco/eco2.patch`
-at the CTRL crossing), so `make signoff`, which runs the base and then both ECOs, fails at the
-ECOs until they are rebuilt. `make signoff-base` signs off the base alone.
+- The base is signed off. `make signoff` on a clean checkout of commit 102c7a4, whose base sources,
+  scripts and configuration are those of the release, rebuilt it to GDS and gave SIGNOFF PASS with
+  27 checks, and every own check passed.
+- ECO 2 passed 29 checks of its whole sign-off at commit 3754b7e (working tree, layout built by make
+  from the committed files) and every own check, and failed one, `record`: `runs/signoff.csv` still
+  held the figures of the four-candidate ECO 2, because this run was made without `--record`. The
+  file now holds the figures that this run printed, so the same run would pass `record`; that run
+  was not made, and ECO 2 is therefore not signed off by a recorded SIGNOFF PASS.
+- ECO 1 is not signed off by a recorded run. The run of the clean checkout failed the `rtl` check
+  on a naming difference of the RTL reader, which commit 3754b7e mends without changing the
+  layout. A whole sign-off of ECO 1 at that commit then ran to its end, and each of the 25 checks
+  whose lines were read passed, but its report was overwritten before the last four (drc, ir,
+  routing, goals) were read. A rerun had not ended when this release was recorded. Both ECO
+  netlists are proved equal to their patched RTL by `make eco1-eqcheck` and `make eco2-eqcheck`.
+- No single `make signoff` has signed off all three revisions, so the release is not signed off
+  as a whole. `signoff/pending` lists ECO 1's `record`, whose rows in `runs/signoff.csv` are still
+  those of the four-candidate ECO 1 and which fails until a run with `--record` rewrites them.
 
-Figures below are from the whole sign-off and the own checks of `runs/signoff_six.rst`, run on
-commit e271bf2, unless the row names another source.
+What the sign-off leaves open besides is written in `doc/integration.rst` (Open items): the
+memories have typical-only timing views, so paths through them, power and IR drop are estimates;
+the sign-off's DRC samples 209 of the die's 1,044 windows; the GDS holds empty cells for the
+memories. The clock insertion of every revision is within 7 ps of its limit.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | sign-off `goals` |
-| Standard cells after synthesis | 47,000 planned, corrected to the measured count | 50,512 (50,415 as sign-off counts them) | synthesis, sign-off `size` |
-| Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | sign-off `slack` |
-| Hold slack, fast corner, routed and extracted | 0 or better | +11.4 ps | sign-off `slack` |
-| Shift-mode timing | 0 or better | +184.9 ps setup, +11.4 ps hold | sign-off `slack` |
-| Setup slack after placement, ideal clocks | -62 ps or better | +156.6 ps overall, +203.2 ps DP engine, +190.1 ps builder | `make place` |
-| Clock skew, slow corner | 80 ps at most | 59.6 ps | `make clock-check` |
-| Clock insertion from the pin, slow corner | 350 ps at most | 283.5 to 343.1 ps | `make clock-check` |
-| Clock-pin slew, typical corner | 60 ps at most | 25.3 ps | sign-off `clocks` |
-| Utilization at the floorplan | 46% | 45.99% | layout check |
-| Aspect ratio | 1.25:1 | 1.25:1, core 349.326 x 279.450 um | layout check |
-| Die area (frozen outline) | 100,800 um2 at most | 100,354.1 um2 | sign-off `goals` |
-| SLVT share | 25% at most | 1.1% after routing | `make final` |
-| Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop | 3% a rail | 2.22% VDD, 2.17% VSS (estimate, memory power from the specification) | sign-off `ir` |
-| Power on the workload | | 156.9 mW (estimate for the memories) | sign-off `power` |
-| Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 95%; after the bench of commit 1682273, 30 of 30 and 19 of 20 (`runs/mutants_first.rst`) | sign-off `mutants` |
+Figures are from the runs of `runs/release_1_0.rst`, `runs/eco_six.rst` and
+`runs/signoff_six.rst`. "Flow" marks the layout flow's own extraction, where the sign-off's
+figure was not recorded.
+
+| Target | Required | Base | ECO 1 | ECO 2 | From |
+|---|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (clean checkout of 102c7a4) | not recorded to the end (Release 1.0) | 29 checks PASS, `record` FAIL (stale rows, see Release 1.0) | `signoff run` |
+| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | bench PASS | 2,290 | sign-off `goals` |
+| Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | +156.6 ps (flow) | +163.6 ps | sign-off `slack` |
+| Hold slack, fast corner | 0 or better | +11.4 ps | +8.8 ps (flow) | +9.8 ps | sign-off `slack` |
+| Shift-mode setup slack, slow corner | 0 or better | +184.9 ps | +170.6 ps (flow) | +157.8 ps | sign-off `slack` |
+| E2 and E3 setup slack, slow corner (ECO 1) | 120 ps at least | +175.5 ps | +171.0 ps | unchanged | flow's extraction, `runs/eco_six.rst` |
+| Clock insertion from the pin, slow corner | 350 ps at most | 283.5 to 343.1 ps | 283.6 to 343.3 ps | 283.7 to 343.3 ps | clock check |
+| Clock skew, slow corner | 80 ps at most | 59.6 ps | 59.6 ps | 59.6 ps | clock check |
+| Clock-pin slew, typical corner | 60 ps at most | 25.3 ps | `clocks` PASS | 29.6 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS (estimate) | 3% a rail | 2.22%, 2.17% | not recorded | 2.22%, 2.17% | sign-off `ir` |
+| Power on the workload (estimate) | | 156.9 mW | not recorded | 157.0 mW | sign-off `power` |
+| Cells added, moved (ECOs) | 150, 600 at most | | 130, 0 | 63, 0 | sign-off `goals` |
+| Die area (frozen outline) | 100,800 um2 at most | 100,354.1 um2 | same | same | sign-off `goals` |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, not recorded, pass | pass, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Equivalence of the final netlist to the RTL | proved | pass | pass, EQUIVALENT | pass, EQUIVALENT | sign-off `rtl`, `make eco1-eqcheck`, `make eco2-eqcheck` |
+| Line and branch coverage | 90% | 100%, 100% | `coverage` PASS | 100%, 100% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | `mutants` PASS | 100%, 95% | sign-off `mutants` |
+| Scan shift and four-state reset check | pass | pass, 8,715 flops | pass, 8,718 flops | pass, 8,722 flops | own checks |
+
+Figures fixed by the base and kept by both ECOs: 50,512 standard cells after synthesis (47,000
+planned, corrected to the measured count), 45.99% utilization at the floorplan, 1.25:1 core of
+349.326 x 279.450 um, SLVT share 1.1% after routing.
 
 ## ECO revisions
 
@@ -55,19 +79,10 @@ Each ECO is a patch to a copy of the sources (`eco/eco1.patch`, `eco/eco2.patch`
 and a script on the routed database of the revision before it (`eco/eco1.tcl` on the base,
 `eco/eco2.tcl` on ECO 1). `make eco1` and `make eco2` build them, and each signs off with its own
 configuration (`signoff/einbeck_lzp_eco1.toml`, `signoff/einbeck_lzp_eco2.toml`), which freezes
-the ports, clock tree, pins, outline and placement of its start. The figures below are those of
-the four-candidate base (`runs/eco_first.rst`, commit c0295b6). The ECOs are to be rebuilt on the
-six-candidate base, where ECO 1 needs compares for the second-level node of the minimum
-(specification, ECO 1).
-
-| Target | Required | ECO 1 | ECO 2 |
-|---|---|---|---|
-| Cells added | 150 at most | 55 | 51, 4 of them flops |
-| Cells of the start moved | 600 at most | 0 | 0 |
-| Cells removed | | 5 tie cells | 1 |
-| E2 and E3 setup slack | 120 ps at least | +359.2 ps through the length compares, +260.6 ps in E3 | unchanged by ECO 2 |
-| Setup and hold slack, flow's extraction | 0 or better | +134.3 ps, +15.6 ps | +134.3 ps, +15.6 ps |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, own checks pass | SIGNOFF PASS, 29 checks, own checks pass |
+the ports, clock tree, pins, outline and placement of its start. ECO 1 registers the length
+compares of the minimum's ties one stage early, in seven new flops; ECO 2 adds one flop to each of
+the four words that carry CTRL and the far length-3 rule beside the position register. Neither
+moves a cell of its start. `runs/eco_six.rst` records how they were built.
 
 ## RTL freeze
 
@@ -87,7 +102,7 @@ failing test, written in its commit message.
 | Die | 353.646 x 283.770 um (100,354.1 um2) |
 
 The outline is derived in `doc/specification.rst` (Outline) and kept by the floorplan for every
-later netlist. The sign-off configuration holds the die area as a goal on `die_area_um2`.
+later netlist. The sign-off configurations hold the die area as a goal on `die_area_um2`.
 
 ## Layout of the repository
 
@@ -99,12 +114,12 @@ later netlist. The sign-off configuration holds the die area as a goal on `die_a
 | `tb/` | the self-checking top-level bench |
 | `tests/` | unit benches, the model's self-test, directed cases, the macro model test, the scan shift and four-state reset benches |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout scripts, floorplan through GDS |
+| `flow/` | layout scripts, floorplan through GDS, and the hand-off views |
 | `scripts/` | the layout check, the clock check and the scan chain tracer |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the ECO patches and the scripts that make them on the routed databases |
 | `signoff/` | the sign-off configurations of the base and both ECOs, and the limits of the specification |
-| `doc/` | the specification, interface, floorplan, microarchitecture and design review |
+| `doc/` | the specification, interface, floorplan, microarchitecture, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -118,11 +133,14 @@ and the layout check. It takes about 10 to 15 minutes.
 `make signoff` signs off the base and both ECO revisions in turn. For each it builds the layout
 to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
 shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
-and for the base the layout check. `make handoff` writes the hand-off views of the base (GDS,
-netlist, SPEF, the SDC of both modes, a LEF abstract and a timing model at the slow and fast
-corners) to `build/einbeck_lzp/handoff`. Other targets: `make synth`, `make place`, `make cts`,
-`make route`, `make final`, `make gds`, `make picture`, `make eco1`, `make eco2`. All build output
-goes to `build/`, which is best made a link to a folder outside the checkout.
+and for the base the layout check. It took 86 minutes for the base's sign-off alone on a clean checkout. `make eco1-eqcheck` and
+`make eco2-eqcheck` prove each ECO's final netlist equal to its patched RTL. `make handoff` writes
+the hand-off views of all three revisions to `build/handoff/<revision>/` (routed database, DEF,
+GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at the slow and fast corners,
+timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. Other
+targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds`,
+`make picture`, `make eco1`, `make eco2`. All build output goes to `build/`, which is best made a
+link to a folder outside the checkout.
 
 ## Tools
 
