@@ -18,7 +18,7 @@ PLACE_SCRIPTS := $(addprefix flow/,setup.tcl place.tcl sparse.tcl reports.tcl) $
 export PLATFORM_DIR THREADS
 LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
-.PHONY: synth floorplan global-place place ci-flow eqcheck early layout-check picture power-sources
+.PHONY: synth floorplan global-place place ci-flow eqcheck final-eqcheck early layout-check picture power-sources
 
 synth: $(SYNTH_NETLIST)
 
@@ -56,6 +56,11 @@ ci-flow: $(BUILD)/global_place/$(TOP).odb
 # the last netlist of the flow of continuous integration against the RTL
 eqcheck: $(BUILD)/global_place/$(TOP).odb
 	$(RUN_EQUIVALENCE) $(BUILD)/global_place/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) $(BUILD)/eqcheck
+
+# the routed netlist against the RTL, with the synthesis stages as hints; the sign-off's rtl check
+# leaves some compare points to random cycles, and this proof covers them all
+final-eqcheck: $(BUILD)/final/$(TOP).odb
+	$(RUN_EQUIVALENCE) $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) $(BUILD)/final_eqcheck
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
