@@ -20,33 +20,33 @@ einbeck_lzp_eco1,bench_block_cycles,2290
 einbeck_lzp_eco1,bench_hold_block_cycles,2512
 einbeck_lzp_eco1,bench_latency_block_cycles,2294
 einbeck_lzp_eco1,bench_tokens_ahead,619
-einbeck_lzp_eco1,cell_area_um2,8292.61
-einbeck_lzp_eco1,core_area_um2,80867.9
-einbeck_lzp_eco1,die_area_um2,83358.9
+einbeck_lzp_eco1,cell_area_um2,8761.01
+einbeck_lzp_eco1,core_area_um2,97619.2
+einbeck_lzp_eco1,die_area_um2,100354
 einbeck_lzp_eco1,excepted_endpoints,1770
 einbeck_lzp_eco1,exceptions,16
-einbeck_lzp_eco1,hold_slack_ns,0.012916
+einbeck_lzp_eco1,hold_slack_ns,0.009768
 einbeck_lzp_eco1,max_delays_ns,1.25
 einbeck_lzp_eco1,period_ns,1.25
-einbeck_lzp_eco1,power_mw,125.651
-einbeck_lzp_eco1,setup_slack_ns,0.132784
-einbeck_lzp_eco1,synth_cells,47914
-einbeck_lzp_eco1,timed_endpoints,35918
-einbeck_lzp_eco1,wire_length_um,413669
+einbeck_lzp_eco1,power_mw,156.995
+einbeck_lzp_eco1,setup_slack_ns,0.170607
+einbeck_lzp_eco1,synth_cells,50028
+einbeck_lzp_eco1,timed_endpoints,38502
+einbeck_lzp_eco1,wire_length_um,469503
 einbeck_lzp_eco2,bench_block_cycles,2290
 einbeck_lzp_eco2,bench_hold_block_cycles,2512
 einbeck_lzp_eco2,bench_latency_block_cycles,2294
 einbeck_lzp_eco2,bench_tokens_ahead,619
-einbeck_lzp_eco2,cell_area_um2,8767.6
-einbeck_lzp_eco2,core_area_um2,97619
-einbeck_lzp_eco2,die_area_um2,1.0035e+05
+einbeck_lzp_eco2,cell_area_um2,8767.58
+einbeck_lzp_eco2,core_area_um2,97619.2
+einbeck_lzp_eco2,die_area_um2,100354
 einbeck_lzp_eco2,excepted_endpoints,1780
 einbeck_lzp_eco2,exceptions,16
 einbeck_lzp_eco2,hold_slack_ns,0.009768
 einbeck_lzp_eco2,max_delays_ns,1.25
 einbeck_lzp_eco2,period_ns,1.25
-einbeck_lzp_eco2,power_mw,157.02
-einbeck_lzp_eco2,setup_slack_ns,0.15779
+einbeck_lzp_eco2,power_mw,157.019
+einbeck_lzp_eco2,setup_slack_ns,0.157785
 einbeck_lzp_eco2,synth_cells,48101
 einbeck_lzp_eco2,timed_endpoints,38518
-einbeck_lzp_eco2,wire_length_um,4.7196e+05
+einbeck_lzp_eco2,wire_length_um,471960
