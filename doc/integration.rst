@@ -616,17 +616,17 @@ Sign-off figures by revision
    * - Setup slack, ``func``, slow corner
      - 0 or better
      - +170.7 ps
-     - +156.6 ps (flow's extraction)
+     - +170.6 ps
      - +163.6 ps
    * - Hold slack, ``func``, fast corner
      - 0 or better
      - +11.4 ps
-     - +8.8 ps (flow's extraction)
+     - +9.8 ps
      - +9.8 ps
    * - Setup slack, ``shift``, slow corner
      - 0 or better
      - +184.9 ps
-     - +170.6 ps (flow's extraction)
+     - +184.9 ps
      - +157.8 ps
    * - Setup slack of the DP minimum (E2 to E3), slow corner
      - 120 ps at least
@@ -646,12 +646,12 @@ Sign-off figures by revision
    * - Power on the workload (estimate)
      -
      - 156.9 mW
-     - not recorded
+     - 157.0 mW
      - 157.0 mW
    * - Static drop, VDD and VSS (estimate)
      - 3%
      - 2.22%, 2.17%
-     - not recorded
+     - 2.22%, 2.17%
      - 2.22%, 2.17%
    * - Cells added, cells moved
      - 150, 600
@@ -659,8 +659,8 @@ Sign-off figures by revision
      - 130, 0
      - 63, 0
 
-Base figures are from runs/signoff_six.rst, the ECO figures from runs/eco_six.rst and
-runs/release_1_0.rst. ECO 2's E2 and E3 are those of ECO 1, since ECO 2 adds nothing there.
+The figures are from the release's ``make signoff`` on a clean checkout of commit 13e66d1
+(runs/release_1_0.rst), and the E2 to E3 slack from the flow's extraction (runs/eco_six.rst). ECO 2's E2 and E3 are those of ECO 1, since ECO 2 adds nothing there.
 
 Open items
 ----------
@@ -674,8 +674,10 @@ Open items
 * DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them (runs/signoff_six.rst).
 * The GDS holds empty cells for the memories.
 * ``clk`` insertion and skew at the fast corner, and the ``pclk`` tree, are not measured.
-* ECO 1 has no recorded whole sign-off (README, Release 1.0). Its column below gives the flow's
-  extraction and the project's own clock check where the sign-off's figure was not recorded.
+* In the release's ``make signoff``, ECO 1 passed every check of its layout and failed ``record``
+  on a stale row of the project's open items, since removed (README, Release 1.0).
+* The sign-off's ``rtl`` check leaves 16 registers (``u_huff.u_merge.fetch_tag_q``) to random
+  cycles; ``make final-eqcheck``, ``make eco1-eqcheck`` and ``make eco2-eqcheck`` prove them.
 * The hand-off's own IR report (``build/handoff/<revision>/reports/ir_drop.rpt``) assumes more
   switching than the workload and reads 2.63% on VDD and 2.92% on VSS for every revision. The
   sign-off's figures in the table are the ones signed off.

@@ -1,85 +1,155 @@
 Release 1.0: sign-off of the base and both ECO revisions
 =======================================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 102c7a4 with an empty
-``build/``. It rebuilt the base from synthesis to GDS, ran the whole sign-off and the own checks,
-then built ECO 1 on the base's routed database and began its sign-off.
+One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 13e66d1 with an empty
+``build/``. Commit 13e66d1 has the sources, scripts and configuration of commit 89a49ea; later
+commits change documents and run records only, and the two below. The run rebuilt the base from
+synthesis to GDS and signed it off with the own checks, then built ECO 1 on the base's routed
+database and ECO 2 on ECO 1's, and signed off each with its own checks. It took 4 h 32 min of
+wall time, and its largest process held 25.7 GB.
 
-Base
-----
+.. list-table::
+   :header-rows: 1
 
-The base gave SIGNOFF PASS with 27 checks passed (lock not applicable, since a clone has no locked
-limits beside it; frozen, antenna, rebuilt, levels, faults and record not applicable), and every
-own check passed. Its figures equal those of ``signoff_six.rst`` to the last digit::
+   * - Revision
+     - Verdict
+     - Own checks
+   * - Base
+     - SIGNOFF PASS, 27 checks passed
+     - clock, scan shift, four-state reset and layout checks pass
+   * - ECO 1
+     - SIGNOFF FAIL, 28 checks passed, ``record`` failed
+     - clock, scan shift and four-state reset checks pass
+   * - ECO 2
+     - SIGNOFF PASS, 28 checks passed
+     - clock, scan shift and four-state reset checks pass
 
-    slack setup/func/SS    0.1707 ns (at least 0), cand_valid to u_input.word_data[21]$_DFFE_PP_/D
-    slack hold/func/FF     0.011352 ns (at least 0)
-    slack setup/shift/SS   0.18488 ns (at least 0)
-    clocks slew/func/TT    25.307 ps (at most 60); 0 of 8715 pins over
-    ir drop/VDD            2.2157 % (at most 3), drop/VSS 2.165 %
-    power total            156.9 mW on the run test=workload,seed=1
-    mutants                30 of 30 caught, control 19 of 20
-    SIGNOFF PASS einbeck_lzp: 27 passed
-    clock check: insertion 283.5 to 343.1 ps, skew 59.6 ps
-    scan shift: PASS, 17 chains, 8711 flops, 1155 shifts
-    reset x check: PASS
+Not applicable in every revision: lock (a clone has no locked limits beside it), antenna (the kit
+has no antenna rules), rebuilt, levels and faults; for the base also frozen, since the base
+freezes nothing. ``record`` is not applicable in the base and ECO 2, because ``--record`` writes
+the figures to ``runs/signoff.csv`` and compares nothing.
 
-The base's sign-off took 86 minutes, 26 more than in ``signoff_six.rst``, because equivalence
-runs of the ECO netlists and the hand-off views were built beside it.
+ECO 1 failed ``record`` alone, on the project's own list of open items::
 
-ECO 1 in that run
------------------
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row einbeck_lzp_eco1:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL einbeck_lzp_eco1 (not signed off): 28 passed; failed: record
 
-The ECO 1 script on the clone's base gave the same layout as in ``eco_six.rst`` (130 cells added,
-7 removed, none moved, 0 router violations, +156.6 ps setup and +8.8 ps hold with the flow's
-extraction). Its sign-off failed the ``rtl`` check on 30 registers, because the sign-off's RTL
-reader names a two-dimensional unpacked array differently from synthesis (``eco_six.rst``,
-Register names in the RTL reader). The run was stopped there, and commit 3754b7e declares the
-compares as a packed row for each candidate. That commit changes only ``eco/eco1.patch``, so the
-base's sources, scripts and configuration are those of commit 102c7a4.
+The row in ``signoff/pending`` held ECO 1's stale four-candidate figures open, and the sign-off
+fails a pending row that nothing fails under. Every check on ECO 1's layout passed. Commit a7b2482
+removes the row and takes the figures that this run wrote for both ECO revisions into
+``runs/signoff.csv``.
 
-ECO revisions at commit 3754b7e
+Figures
+-------
+
+From each revision's ``build/signoff/<name>/report.json`` of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+     - ECO 2
+   * - setup, ``func``, SS
+     - +170.7 ps
+     - +170.6 ps
+     - +163.6 ps
+   * - hold, ``func``, FF
+     - +11.4 ps
+     - +9.8 ps
+     - +9.8 ps
+   * - setup, ``shift``, SS
+     - +184.9 ps
+     - +184.9 ps
+     - +157.8 ps
+   * - clock-pin slew, TT (limit 60 ps)
+     - 25.3 ps
+     - 26.5 ps
+     - 29.6 ps
+   * - static drop, VDD and VSS (limit 3%)
+     - 2.22%, 2.17%
+     - 2.22%, 2.17%
+     - 2.22%, 2.17%
+   * - power on ``test=workload,seed=1``, TT
+     - 156.9 mW
+     - 157.0 mW
+     - 157.0 mW
+   * - cells added, removed, moved
+     -
+     - 130, 7, 0
+     - 63, 1, 0
+   * - standard-cell area
+     - 8,747.6 um2
+     - 8,761.0 um2
+     - 8,767.6 um2
+   * - wire length
+     - 468,500 um
+     - 469,503 um
+     - 471,960 um
+   * - line and branch coverage
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - block period (limit 2,300 cycles)
+     - 2,290
+     - 2,290
+     - 2,290
+   * - clock check: insertion (limit 350 ps), skew (limit 80 ps)
+     - 283.5 to 343.1 ps, 59.6 ps
+     - 283.6 to 343.3 ps, 59.6 ps
+     - 283.7 to 343.3 ps, 59.6 ps
+   * - scan shift
+     - 17 chains, 8,711 flops
+     - 17 chains, 8,718 flops
+     - 17 chains, 8,722 flops
+
+Worst paths, from the same reports::
+
+    base  setup/func/SS   0.17070 ns, cand_valid to u_input.word_data[21]$_DFFE_PP_/D
+    base  hold/func/FF    0.011352 ns
+    eco1  setup/func/SS   0.17061 ns, cand_valid to u_input.word_data[21]$_DFFE_PP_/D
+    eco1  hold/func/FF    0.009768 ns, u_dp.e2_len_at_least[0][3]$_DFF_P_/QN to u_dp.e2_len_m3[2][0]$_DFF_P_/SI
+    eco2  setup/func/SS   0.16358 ns, cand_valid to u_input.far3_block/D
+    eco2  hold/func/FF    0.009768 ns, u_dp.e2_len_at_least[0][3]$_DFF_P_/QN to u_dp.e2_len_m3[2][0]$_DFF_P_/SI
+    eco2  setup/shift/SS  0.15779 ns, rst_n to u_dp.read_position[10]$_SDFFE_PP0P_/D
+
+The worst hold path of both ECO revisions runs along the scan chain, from one of ECO 1's new flops
+to the E2 length register that it follows. The ECO scripts' own figures (the flow's extraction)
+were 130 and 63 cells added, +156.6 and +155.2 ps of setup and +8.8 and +8.9 ps of fast hold, the
+same as in ``eco_six.rst``.
+
+Notes that the sign-off printed
 -------------------------------
 
-Time allowed no second clean checkout, so both ECO sign-offs ran in the working tree at commit
-3754b7e with nothing uncommitted, on databases that make had built from the committed files and
-that equal those of the clean checkout (130 and 63 cells, the same slack with the flow's
-extraction). Neither run had ``--record``.
+* ``rtl``: "not a full proof: 16 of 28202 compare points rest on 20000 random cycles" (28,223 in
+  ECO 1), all registers ``u_huff.u_merge.fetch_tag_q``. ``make final-eqcheck`` proves the base's
+  routed netlist equal to the RTL in full, and ``make eco1-eqcheck`` and ``make eco2-eqcheck`` the
+  ECO netlists (``tools/equivalence_runs.rst``).
+* ``mutants``: control survivor 91 in the base's and ECO 2's draws, the word test of a used flag
+  in ``lzp_huff_dist``; ECO 1's draw caught all 20. Its reading is in ``mutants_first.rst``.
+* ``drc``: the deck ran on 209 of the die's 1,044 windows.
+* ``slack``, ``power``, ``ir``: paths through the memories, power and drop are estimates, since
+  the memories have typical-only views and the specification's power.
 
-ECO 2 passed 29 checks and every own check, and failed ``record`` alone, whose rows in
-``runs/signoff.csv`` were those of the four-candidate ECO 2::
+ECO 1 after the pending row was removed
+---------------------------------------
 
-    slack setup/func/SS    0.16358 ns (at least 0), cand_valid to u_input.far3_block/D
-    slack hold/func/FF     0.009768 ns (at least 0), u_dp.e2_len_at_least[0][3]$_DFF_P_/QN to u_dp.e2_len_m3[2][0]$_DFF_P_/SI
-    slack setup/shift/SS   0.15779 ns (at least 0)
-    clocks slew/func/TT    29.568 ps (at most 60), u_input.far3_block/CLK; 0 of 8726 pins over
-    ir drop/VDD, VSS       2.2173 %, 2.1661 % (at most 3)
-    power total            157 mW on the run test=workload,seed=1
-    goals cells_added      63 (at most 150), cells_moved 0 (at most 600)
-    mutants                30 of 30 caught, control 19 of 20
-    fail cell_area_um2: 8767.6, recorded as 8298 (within 166)   (and six more figures)
-    SIGNOFF FAIL einbeck_lzp_eco2 (not signed off): 29 passed; failed: record
-    clock check: insertion 283.7 to 343.3 ps, skew 59.6 ps
-    scan shift: PASS, 17 chains, 8722 flops, 1169 shifts
-    reset x check: PASS
+A whole sign-off of ECO 1 alone (``make eco1-signoff SIGNOFF_ARGS=--record``) at commit a7b2482,
+in the same checkout with its built layouts, had not ended when this record was written.
 
-The ECO 2 rows of ``runs/signoff.csv`` now hold the figures that this run printed. The worst hold
-path runs along the scan chain from one of ECO 1's new flops to the E2 length register that it
-follows.
-
-ECO 1 ran its whole sign-off to the end once at 3754b7e. Each of its 25 checks whose lines were
-read passed, among them ``rtl``, ``equiv``, ``frozen``, ``slack``, ``clocks``, ``power`` and
-``lvs``. Its report and log were then overwritten by a second run of the same target, started by a
-dry run of make (``make -n eco1-signoff``): the target's recipe line calls make, so make runs that
-line even under ``-n``. A third run was stopped for memory while ECO 2's sign-off ran beside it,
-and a fourth had not ended when this record was written. ECO 1's ``record`` rows are still those
-of four candidates, so a run without ``--record`` fails that check (``signoff/pending``).
+Equivalence and hand-off
+------------------------
 
 Equivalence of both ECO netlists to their patched RTL: ``make eco1-eqcheck`` and ``make
-eco2-eqcheck`` at 3754b7e, both EQUIVALENT (``tools/equivalence_runs.rst``).
-
-Hand-off views
---------------
+eco2-eqcheck`` at 3754b7e, both EQUIVALENT; of the base's routed netlist: ``make final-eqcheck``,
+EQUIVALENT (``tools/equivalence_runs.rst``).
 
 ``make handoff`` at commit 89a49ea built the views of all three revisions in 4 min 18 s at four
 threads. Timing with the flow's extraction, from the hand-off reports (setup slow, hold fast)::
@@ -89,4 +159,13 @@ threads. Timing with the flow's extraction, from the hand-off reports (setup slo
     eco2  func +155.2 / +8.4 ps   shift +146.9 / +8.4 ps
     congestion: 0 overflowing gcells in each
 
-Not run: one ``make signoff`` that signs off all three revisions together.
+Earlier attempts
+----------------
+
+A clean clone of commit 102c7a4 gave the base SIGNOFF PASS with the same figures, and ECO 1 failed
+``rtl`` on 30 registers there, because the sign-off's RTL reader names a two-dimensional unpacked
+array differently from synthesis (``eco_six.rst``); commit 3754b7e declares the compares as a
+packed row for each candidate without changing the layout. At that commit ECO 2 passed 29 checks
+in the working tree and failed ``record`` on its four-candidate rows (a run without
+``--record``), and one whole run of ECO 1 was overwritten before its report was read: a dry run of
+make (``make -n eco1-signoff``) executes the recipe line that calls make.

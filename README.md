@@ -18,56 +18,52 @@ its two work memories to the west, and the histograms at the foot of the aisle.
 
 ## Release 1.0
 
-Release 1.0 is commit 89a49ea, the last change to sources and scripts; later commits change only
-documents and run records. Its sign-off is recorded in `runs/release_1_0.rst`:
+Release 1.0 is commit 13e66d1. It has the sources, scripts and configuration of commit 89a49ea;
+later commits change documents, run records, `runs/signoff.csv`, `signoff/pending` and one new
+make target (`make final-eqcheck`). One `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of 13e66d1 rebuilt all three revisions to GDS and signed them off in turn, in 4 h 32 min
+(`runs/release_1_0.rst`):
 
-- The base is signed off. `make signoff` on a clean checkout of commit 102c7a4, whose base sources,
-  scripts and configuration are those of the release, rebuilt it to GDS and gave SIGNOFF PASS with
-  27 checks, and every own check passed.
-- ECO 2 passed 29 checks of its whole sign-off at commit 3754b7e (working tree, layout built by make
-  from the committed files) and every own check, and failed one, `record`: `runs/signoff.csv` still
-  held the figures of the four-candidate ECO 2, because this run was made without `--record`. The
-  file now holds the figures that this run printed, so the same run would pass `record`; that run
-  was not made, and ECO 2 is therefore not signed off by a recorded SIGNOFF PASS.
-- ECO 1 is not signed off by a recorded run. The run of the clean checkout failed the `rtl` check
-  on a naming difference of the RTL reader, which commit 3754b7e mends without changing the
-  layout. A whole sign-off of ECO 1 at that commit then ran to its end, and each of the 25 checks
-  whose lines were read passed, but its report was overwritten before the last four (drc, ir,
-  routing, goals) were read. A rerun had not ended when this release was recorded. Both ECO
-  netlists are proved equal to their patched RTL by `make eco1-eqcheck` and `make eco2-eqcheck`.
-- No single `make signoff` has signed off all three revisions, so the release is not signed off
-  as a whole. `signoff/pending` lists ECO 1's `record`, whose rows in `runs/signoff.csv` are still
-  those of the four-candidate ECO 1 and which fails until a run with `--record` rewrites them.
+- The base gave SIGNOFF PASS with 27 checks, and every own check passed.
+- ECO 2 gave SIGNOFF PASS with 28 checks, and every own check passed.
+- ECO 1 passed 28 checks and every own check, and failed `record` alone: the sign-off fails a row
+  of `signoff/pending` under which nothing fails, and the row for ECO 1's stale four-candidate
+  figures was still listed. Commit a7b2482 removes the row and takes the figures that the run
+  wrote into `runs/signoff.csv`. A second whole sign-off of ECO 1 alone, at commit a7b2482 in
+  the same checkout, had not ended when this was written.
+
+So the one `make signoff` of the release did not give SIGNOFF PASS at all three levels, since
+ECO 1's verdict was FAIL on that bookkeeping row; every check of the design passed in it.
 
 What the sign-off leaves open besides is written in `doc/integration.rst` (Open items): the
 memories have typical-only timing views, so paths through them, power and IR drop are estimates;
 the sign-off's DRC samples 209 of the die's 1,044 windows; the GDS holds empty cells for the
-memories. The clock insertion of every revision is within 7 ps of its limit.
+memories; the sign-off's `rtl` check leaves 16 registers to random cycles, which `make
+final-eqcheck`, `make eco1-eqcheck` and `make eco2-eqcheck` prove in full. The clock insertion of
+every revision is within 7 ps of its limit.
 
-Figures are from the runs of `runs/release_1_0.rst`, `runs/eco_six.rst` and
-`runs/signoff_six.rst`. "Flow" marks the layout flow's own extraction, where the sign-off's
-figure was not recorded.
+Figures are from that run (`runs/release_1_0.rst`) unless the last column says otherwise.
 
 | Target | Required | Base | ECO 1 | ECO 2 | From |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (clean checkout of 102c7a4) | not recorded to the end (Release 1.0) | 29 checks PASS, `record` FAIL (stale rows, see Release 1.0) | `signoff run` |
-| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | bench PASS | 2,290 | sign-off `goals` |
-| Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | +156.6 ps (flow) | +163.6 ps | sign-off `slack` |
-| Hold slack, fast corner | 0 or better | +11.4 ps | +8.8 ps (flow) | +9.8 ps | sign-off `slack` |
-| Shift-mode setup slack, slow corner | 0 or better | +184.9 ps | +170.6 ps (flow) | +157.8 ps | sign-off `slack` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 28 checks PASS, `record` FAIL on the pending row (Release 1.0) | SIGNOFF PASS, 28 checks | `signoff run` |
+| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | 2,290 | 2,290 | sign-off `goals` |
+| Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | +170.6 ps | +163.6 ps | sign-off `slack` |
+| Hold slack, fast corner | 0 or better | +11.4 ps | +9.8 ps | +9.8 ps | sign-off `slack` |
+| Shift-mode setup slack, slow corner | 0 or better | +184.9 ps | +184.9 ps | +157.8 ps | sign-off `slack` |
 | E2 and E3 setup slack, slow corner (ECO 1) | 120 ps at least | +175.5 ps | +171.0 ps | unchanged | flow's extraction, `runs/eco_six.rst` |
 | Clock insertion from the pin, slow corner | 350 ps at most | 283.5 to 343.1 ps | 283.6 to 343.3 ps | 283.7 to 343.3 ps | clock check |
 | Clock skew, slow corner | 80 ps at most | 59.6 ps | 59.6 ps | 59.6 ps | clock check |
-| Clock-pin slew, typical corner | 60 ps at most | 25.3 ps | `clocks` PASS | 29.6 ps | sign-off `clocks` |
-| Static IR drop, VDD and VSS (estimate) | 3% a rail | 2.22%, 2.17% | not recorded | 2.22%, 2.17% | sign-off `ir` |
-| Power on the workload (estimate) | | 156.9 mW | not recorded | 157.0 mW | sign-off `power` |
+| Clock-pin slew, typical corner | 60 ps at most | 25.3 ps | 26.5 ps | 29.6 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS (estimate) | 3% a rail | 2.22%, 2.17% | 2.22%, 2.17% | 2.22%, 2.17% | sign-off `ir` |
+| Power on the workload (estimate) | | 156.9 mW | 157.0 mW | 157.0 mW | sign-off `power` |
 | Cells added, moved (ECOs) | 150, 600 at most | | 130, 0 | 63, 0 | sign-off `goals` |
 | Die area (frozen outline) | 100,800 um2 at most | 100,354.1 um2 | same | same | sign-off `goals` |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, not recorded, pass | pass, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Equivalence of the final netlist to the RTL | proved | pass | pass, EQUIVALENT | pass, EQUIVALENT | sign-off `rtl`, `make eco1-eqcheck`, `make eco2-eqcheck` |
-| Line and branch coverage | 90% | 100%, 100% | `coverage` PASS | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | `mutants` PASS | 100%, 95% | sign-off `mutants` |
-| Scan shift and four-state reset check | pass | pass, 8,715 flops | pass, 8,718 flops | pass, 8,722 flops | own checks |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Equivalence of the final netlist to the RTL | proved | `rtl` pass, EQUIVALENT | `rtl` pass, EQUIVALENT | `rtl` pass, EQUIVALENT | sign-off `rtl`; `make final-eqcheck`, `make eco1-eqcheck`, `make eco2-eqcheck` |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100%, 95% | sign-off `mutants` |
+| Scan shift and four-state reset check | pass | pass, 8,711 flops | pass, 8,718 flops | pass, 8,722 flops | own checks |
 
 Figures fixed by the base and kept by both ECOs: 50,512 standard cells after synthesis (47,000
 planned, corrected to the measured count), 45.99% utilization at the floorplan, 1.25:1 core of
@@ -133,8 +129,9 @@ and the layout check. It takes about 10 to 15 minutes.
 `make signoff` signs off the base and both ECO revisions in turn. For each it builds the layout
 to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
 shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
-and for the base the layout check. It took 86 minutes for the base's sign-off alone on a clean checkout. `make eco1-eqcheck` and
-`make eco2-eqcheck` prove each ECO's final netlist equal to its patched RTL. `make handoff` writes
+and for the base the layout check. It took 4 h 32 min for all three on a clean checkout, and its
+largest process held 25.7 GB, so run one at a time. `make final-eqcheck`, `make eco1-eqcheck` and
+`make eco2-eqcheck` prove each revision's final netlist equal to its RTL. `make handoff` writes
 the hand-off views of all three revisions to `build/handoff/<revision>/` (routed database, DEF,
 GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at the slow and fast corners,
 timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. Other
