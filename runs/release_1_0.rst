@@ -141,8 +141,25 @@ Notes that the sign-off printed
 ECO 1 after the pending row was removed
 ---------------------------------------
 
-A whole sign-off of ECO 1 alone (``make eco1-signoff SIGNOFF_ARGS=--record``) at commit a7b2482,
-in the same checkout with its built layouts, had not ended when this record was written.
+``make eco1-signoff SIGNOFF_ARGS=--record`` then ran in the same checkout, moved to commit
+a7b2482 (``git pull``, nothing uncommitted), on the layouts that the run above had built; make
+rebuilt nothing, since no input of ECO 1's layout changed. It took 1 h 32 min::
+
+    PASS  routing      6 of 6 items passed, 5335 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS einbeck_lzp_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    clock check: insertion 283.6 to 343.3 ps, skew 59.6 ps
+    scan shift: PASS, 17 chains, 8718 flops, 1169 shifts
+    reset x check: PASS
+
+Its figures equal those of the table above (setup +170.6 ps, hold +9.8 ps, shift +184.9 ps, clock
+slew 26.5 ps, drop 2.22% and 2.17%, 157.0 mW, 130 cells added and none moved, control mutants 20
+of 20), and ``runs/signoff.csv`` came out unchanged.
+
+So each revision has a recorded SIGNOFF PASS and passing own checks: the base and ECO 2 in the
+three-level run of 13e66d1, ECO 1 in this run of a7b2482. No single ``make signoff`` has yet given
+PASS at all three levels; the next one on a clean checkout needs about 4.5 hours.
 
 Equivalence and hand-off
 ------------------------

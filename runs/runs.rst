@@ -187,3 +187,11 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,747.6 base, 8,761.0 ECO 1, 8,767.6 ECO 2
+   * - ECO 1 alone, ``make eco1-signoff --record`` at a7b2482 in that checkout (``release_1_0.rst``)
+     - GDS; ECO 1 SIGNOFF PASS, 28 checks
+     - +170.6
+     - 0
+     - +9.8 fast
+     - 0
+     - 0
+     - 8,761.0

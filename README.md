@@ -29,11 +29,14 @@ checkout of 13e66d1 rebuilt all three revisions to GDS and signed them off in tu
 - ECO 1 passed 28 checks and every own check, and failed `record` alone: the sign-off fails a row
   of `signoff/pending` under which nothing fails, and the row for ECO 1's stale four-candidate
   figures was still listed. Commit a7b2482 removes the row and takes the figures that the run
-  wrote into `runs/signoff.csv`. A second whole sign-off of ECO 1 alone, at commit a7b2482 in
-  the same checkout, had not ended when this was written.
+  wrote into `runs/signoff.csv`. `make eco1-signoff SIGNOFF_ARGS=--record` then ran in the same
+  checkout at commit a7b2482, on the layouts that it had built, and gave SIGNOFF PASS with 28
+  checks, with the same figures, and every own check passed (1 h 32 min).
 
-So the one `make signoff` of the release did not give SIGNOFF PASS at all three levels, since
-ECO 1's verdict was FAIL on that bookkeeping row; every check of the design passed in it.
+Each revision is therefore signed off by a recorded SIGNOFF PASS and its own checks. The one
+`make signoff` of the release did not give SIGNOFF PASS at all three levels, since ECO 1's verdict
+there was FAIL on that bookkeeping row, though every check of the design passed in it; ECO 1's PASS
+comes from the second run.
 
 What the sign-off leaves open besides is written in `doc/integration.rst` (Open items): the
 memories have typical-only timing views, so paths through them, power and IR drop are estimates;
@@ -46,7 +49,7 @@ Figures are from that run (`runs/release_1_0.rst`) unless the last column says o
 
 | Target | Required | Base | ECO 1 | ECO 2 | From |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 28 checks PASS, `record` FAIL on the pending row (Release 1.0) | SIGNOFF PASS, 28 checks | `signoff run` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (a7b2482); in the three-level run, `record` FAIL on the pending row | SIGNOFF PASS, 28 checks | `signoff run` |
 | Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | 2,290 | 2,290 | sign-off `goals` |
 | Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | +170.6 ps | +163.6 ps | sign-off `slack` |
 | Hold slack, fast corner | 0 or better | +11.4 ps | +9.8 ps | +9.8 ps | sign-off `slack` |
