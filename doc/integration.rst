@@ -40,9 +40,11 @@ The block is a rectangle, derived in the specification (Outline) and fixed at RT
      - 45.99%
 
 Signals route on M2 to M7, and M1 is used only inside cells and for pin access. M8 and M9 carry
-power only. The top routes no signal over the block. The abstract obstructs every routing layer,
-M1 to M9, over the whole die, since the block's wiring uses M1 to M7 and its grid M8 and M9, which
-the top joins on M9.
+power only. The top routes no signal over the block. The abstract obstructs the signal layers, M1
+to M7, over the whole die, since the block's wiring and its lower grid use them. On M8 and M9 it
+gives the VDD and VSS pins with every strap of the block's grid there, 22 a net on M8 and 27 (VDD)
+and 28 (VSS) on M9 (``build/handoff/<revision>/logs/abstract.txt``), and no obstruction: the top
+joins the grid on M9 and keeps its own M8 and M9 shapes off the straps of the other net.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +94,8 @@ Hand-off views
      - one file for each mode, ``func`` and ``shift``, as in ``constraints/`` with the reference
        register of the port budgets named
    * - LEF abstract
-     - the outline, every signal pin with its layer and position, the VDD and VSS pins on M9, and
-       obstructions on M1 to M9
+     - the outline, every signal pin with its layer and position, the VDD and VSS pins with their
+       straps on M8 and M9, and obstructions on M1 to M7
    * - Liberty
      - a timing model at the slow and the fast corner, every arc from the ``clk`` or ``pclk`` pin
        with the block's clock tree inside it

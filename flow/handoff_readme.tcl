@@ -184,9 +184,14 @@ set path $out/logs/abstract.txt
 set text [read_text $path]
 set obstructions [figure $text {^obstructions (.*)$} $path]
 set pin_counts [lmap {all layer count} [regexp -all -inline -line {^pins_on_(\S+) (\d+)$} $text] { string cat "$layer ($count)" }]
-paragraph $file "The abstract blocks the whole die on [listing $obstructions], because the block's wiring and
-  grid occupy every routing layer. Its [figure $text {^pins (\d+)$} $path] pins lie on [listing [lsort $pin_counts]].
-  VDD and VSS are the block's own straps on the top layer, inside that layer's obstruction."
+set straps [lmap {all name layer count} [regexp -all -inline -line {^straps_(\S+)_(\S+) (\d+)$} $text] { string cat "$count $name on $layer" }]
+if {[llength $straps] == 0} { error "handoff: no straps lines in $path" }
+paragraph $file "The abstract blocks the whole die on [listing $obstructions], the signal layers, where the
+  block's wiring and lower grid lie. Its [figure $text {^pins (\d+)$} $path] pins lie on [listing [lsort $pin_counts]].
+  M8 and M9 carry supply only and are not blocked: VDD and VSS are pins with every strap that the
+  block's grid draws there ([listing $straps]), so the top joins the grid on M9 and keeps its
+  own shapes there off the other net's straps. The LEF reader read the file back with the kit's
+  technology LEF and found the same pins, obstructions and straps (logs/lef_check.log)."
 
 puts $file "Timing\n------\n"
 paragraph $file "Each report times one mode at one corner from the final SPEF, with propagated clocks and the
