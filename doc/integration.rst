@@ -117,6 +117,32 @@ position of the pins within it from the placement. Pins on one edge stand at lea
 tracks apart (0.096 um on M4 and M5). They are fixed after placement, and the ECO revisions keep
 them, so the exact positions are those of the LEF abstract.
 
+The pins stand on the tracks of the platform's track set-up, counted from the block's origin, and
+the top must place each instance so that they stay on its own tracks. With the top's tracks set
+up in the same way, the instance origin (the DEF location) must sit on a multiple of 0.048 um plus
+the residue in the table. The hand-off builds a scratch top with an MY and an R0 instance facing
+across a channel and routes seven nets into north, south and west pins of both with 0 violations
+(``logs/top_check.log`` of each revision, ``flow/handoff_top_check.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - x mod 0.048 um
+     - y mod 0.048 um
+   * - R0 (N)
+     - 0
+     - 0
+   * - MY (FN)
+     - 0.042
+     - 0
+   * - MX (FS)
+     - 0
+     - 0.030
+   * - R180 (S)
+     - 0.042
+     - 0.030
+
 .. list-table::
    :header-rows: 1
 

@@ -62,9 +62,10 @@ $$($(1)_LOGS)/views.sdc: $$(FUNC_SDC)
 	sed '/set_driving_cell/d' $$< > $$@
 
 # abstract and congestion from one session
-# and the abstract read back by the LEF reader in a session of its own
+# and the abstract read back by the LEF reader, then routed into in a scratch top, each in a
+# session of its own
 $$($(1)_HANDOFF)/$$(TOP).lef $$($(1)_HANDOFF)/reports/congestion.rpt &: $$($(1)_FINAL)/$$(TOP).odb \
-  flow/handoff_layout.tcl flow/handoff_lef_check.tcl flow/routed_setup.tcl $$(HANDOFF_SCRIPTS)
+  flow/handoff_layout.tcl flow/handoff_lef_check.tcl flow/handoff_top_check.tcl flow/routed_setup.tcl $$(HANDOFF_SCRIPTS)
 	mkdir -p $$($(1)_LOGS) $$($(1)_HANDOFF)/reports
 	$$($(1)_ENV) HANDOFF_LEF=$$($(1)_HANDOFF)/$$(TOP).lef HANDOFF_ABSTRACT=$$($(1)_LOGS)/abstract.txt \
 	  HANDOFF_CONGESTION=$$($(1)_HANDOFF)/reports/congestion.rpt \
@@ -75,6 +76,10 @@ $$($(1)_HANDOFF)/$$(TOP).lef $$($(1)_HANDOFF)/reports/congestion.rpt &: $$($(1)_
 	  $$(RUN_LAYOUT) flow/handoff_lef_check.tcl > $$($(1)_LOGS)/lef_check.log 2>&1 \
 	  || { tail -20 $$($(1)_LOGS)/lef_check.log; rm -f $$($(1)_HANDOFF)/$$(TOP).lef $$($(1)_HANDOFF)/reports/congestion.rpt; exit 1; }
 	grep -h "^handoff" $$($(1)_LOGS)/lef_check.log
+	HANDOFF_LEF=$$($(1)_HANDOFF)/$$(TOP).lef HANDOFF_TOP_WORK=$$($(1)_LOGS)/top \
+	  $$(RUN_LAYOUT) flow/handoff_top_check.tcl > $$($(1)_LOGS)/top_check.log 2>&1 \
+	  || { tail -20 $$($(1)_LOGS)/top_check.log; rm -f $$($(1)_HANDOFF)/$$(TOP).lef $$($(1)_HANDOFF)/reports/congestion.rpt; exit 1; }
+	grep -h "^handoff" $$($(1)_LOGS)/top_check.log
 
 # one timing model for each corner, each in a session of its own
 $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$$(TOP)_$$(corner).lib): $$($(1)_HANDOFF)/$$(TOP)_%.lib: \

@@ -192,6 +192,14 @@ paragraph $file "The abstract blocks the whole die on [listing $obstructions], t
   block's grid draws there ([listing $straps]), so the top joins the grid on M9 and keeps its
   own shapes there off the other net's straps. The LEF reader read the file back with the kit's
   technology LEF and found the same pins, obstructions and straps (logs/lef_check.log)."
+set path $out/logs/top_check.log
+set text [read_text $path]
+set grid [regexp -all -inline -line {^handoff top check: origin on the pin tracks, (.*) um$} $text]
+if {[llength $grid] != 8} { error "handoff: no origin grid of four orientations in $path" }
+paragraph $file "The router reached the pins of two instances of the abstract in a scratch top:
+  [figure $text {^handoff top check: (\d+ nets .* violations)$} $path] (logs/top_check.log). An
+  instance keeps its pins on the top's tracks when its origin lies on this grid, with the
+  platform's tracks in the top: [join [lmap {all note} $grid { set note }] {; }] um."
 
 puts $file "Timing\n------\n"
 paragraph $file "Each report times one mode at one corner from the final SPEF, with propagated clocks and the

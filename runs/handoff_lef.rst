@@ -57,9 +57,46 @@ Each check was run once on a wrong input, in a scratch folder:
      - the session's own check
      - fails: "gives VDD 27 shapes on M9, the grid has 49 on M8 M9"
 
+Routing into the abstract
+-------------------------
+
+``flow/handoff_top_check.tcl`` builds a scratch top in the hand-off rule of each revision: two
+instances of the abstract facing across a 20 um channel (MY on the left, R0 on the right), the
+platform's tracks, and seven nets from top pins and between the instances into ``cand_data[0]``
+(north, M5), ``tok_valid`` (south, M5), ``clk``, ``prdata[0]`` and ``paddr[0]`` (west, M4) of
+both. Each origin is moved onto the pins' tracks first. In ``make handoff`` (38 s for all three
+revisions) each revision printed::
+
+    handoff top check: origin on the pin tracks, R0 x mod 0.048 = 0.0, y mod 0.048 = 0.0 um
+    handoff top check: origin on the pin tracks, MY x mod 0.048 = 0.042, y mod 0.048 = 0.0 um
+    handoff top check: origin on the pin tracks, MX x mod 0.048 = 0.0, y mod 0.048 = 0.03 um
+    handoff top check: origin on the pin tracks, R180 x mod 0.048 = 0.042, y mod 0.048 = 0.03 um
+    handoff top check: 7 nets into pins on the north, south and west edges of an MY and an R0 instance, routed with 0 violations
+
+The router reaches the pins from outside the die although the M1 to M7 obstruction covers them.
+Early trials in a scratch folder that set up the top's tracks with the technology LEF's defaults,
+not the platform's, left every pin without an access point, for the former and the new abstract
+alike; with the platform's tracks both routed clean. The same trials gave the writer's own
+abstract with ``-edge_detail 1`` and ``-bloat_factor`` 0, 1 or 10 (real shapes near the edge):
+its grown shapes merge neighbouring M5 pins 0.096 um apart into obstructions over the pins, so it
+was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Check
+     - Result
+   * - the base abstract with ``cand_data[0]`` moved 12 nm along the edge
+     - ``handoff_top_check.tcl``
+     - fails: "pin cand_data[100] is off the common track offset of its direction"
+   * - the base abstract with ``cand_data[0]`` moved 10 um into the die
+     - ``handoff_top_check.tcl``
+     - fails in global routing (GRT-0116, congestion), since the pin lies inside the obstruction
+
 Not done
 --------
 
-No top-level run placed the abstract and routed to its pins; the read-back shows only that the
-LEF reader takes the file and builds what was meant. The signal pins lie inside the M1 to M7
-obstruction rectangle, as the writer gives them.
+The scratch top routes seven nets, not a full top with 16 instances. The signal pins lie inside
+the M1 to M7 obstruction rectangle, as the writer gives them, and the router reaches them from
+outside the die only.
