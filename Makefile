@@ -11,6 +11,7 @@ include tools/sim.mk
 -include flow/route.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+-include tests/formal/formal.mk
 
 .PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean
 
