@@ -1,9 +1,9 @@
 # formal proof of control mutant 91 (lzp_huff_dist.sv line 60, the word test of symbol 25's
-# used flag stuck at 1): the mutated copies are written under the build folder, the two proofs
-# must pass and the runs on other mutants and on the builder without its histograms must fail
+# used flag stuck at 1): the mutated copies are written under the build folder, the proofs must
+# pass and the runs on other mutants and on the builder without its histograms must fail
 
 FORMAL_BUILD ?= $(BUILD)/formal/mutant91
-MUTANT91_PROOFS := dist contract
+MUTANT91_PROOFS := dist contract contract_pdr
 MUTANT91_FAILS := huff_alone symbol20 symbol0 stuck0 symbol20_outputs stuck0_outputs
 
 .PHONY: mutant91-proof

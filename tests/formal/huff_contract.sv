@@ -170,4 +170,69 @@ module huff_contract
     assert (!(u_huff.merge_dist && !ready));
   end
 
+
+  // induction invariants, from the first cycle after the reset: each histogram sends its
+  // words in order without a gap and ends on word 63, and the builder leaves the copy on
+  // that word, after which the next copy word can only be word 0. They do not hold for free
+  // copy inputs, so the run without the histograms leaves them out.
+`ifndef FREE_COPY
+  localparam logic [3:0] STEP_IDLE = 4'd0;
+  localparam logic [3:0] STEP_COPY = 4'd1;
+  localparam logic [3:0] STEP_BURST = 4'd7;
+  localparam logic [5:0] LAST_WORD = 6'd63;
+
+  logic       selected_valid;
+  logic [5:0] selected_word;
+
+  assign selected_valid = u_huff.final_kind_q ? u_fhist.copy_valid : u_ghist.copy_valid;
+  assign selected_word = u_huff.final_kind_q ? u_fhist.copy_word : u_ghist.copy_word;
+
+  always_comb begin
+    if (started) begin
+      assert (u_ghist.copy_done == (u_ghist.copy_valid && u_ghist.copy_word == LAST_WORD));
+      assert (u_fhist.copy_done == (u_fhist.copy_valid && u_fhist.copy_word == LAST_WORD));
+      if (u_ghist.copy_valid) begin
+        assert (u_ghist.copy_index == u_ghist.copy_word + 6'd1);
+        assert (u_ghist.copy_reading == (u_ghist.copy_word != LAST_WORD));
+      end
+      if (u_fhist.copy_valid) begin
+        assert (u_fhist.copy_index == u_fhist.copy_word + 6'd1);
+        assert (u_fhist.copy_reading == (u_fhist.copy_word != LAST_WORD));
+      end
+      if (u_ghist.copy_reading) begin
+        assert (u_ghist.copy_valid);
+      end
+      if (u_fhist.copy_reading) begin
+        assert (u_fhist.copy_valid);
+      end
+
+      assert (u_huff.step_q <= STEP_BURST);
+      if (u_huff.clear_q) begin
+        assert (u_huff.step_q == STEP_COPY);
+      end
+      if (u_huff.step_q == STEP_COPY) begin
+        assert (u_huff.busy);
+        assert (!u_huff.scan_read_q && !u_huff.scan_data_valid_q);
+        if (!u_huff.clear_q) begin
+          assert (!ready);
+        end
+        if (u_huff.copy_last_q && selected_valid) begin
+          assert (selected_word == 6'd0);
+        end
+      end
+      if (u_huff.step_q != STEP_IDLE && u_huff.step_q != STEP_COPY) begin
+        assert (ready);
+      end
+      assert (u_huff.copy_last_q == (u_huff.copy_valid_q && u_huff.word_index_q == LAST_WORD));
+      if (u_huff.copy_valid_q) begin
+        assert (u_huff.word_ll_q == (u_huff.word_index_q < 6'(HIST_DIST_WORD)));
+        if (ready) begin
+          assert (u_huff.word_index_q == 6'd0);
+        end
+      end
+    end
+  end
+
+`endif
+
 endmodule
