@@ -170,7 +170,6 @@ module huff_contract
     assert (!(u_huff.merge_dist && !ready));
   end
 
-
   // induction invariants, from the first cycle after the reset: each histogram sends its
   // words in order without a gap and ends on word 63, and the builder leaves the copy on
   // that word, after which the next copy word can only be word 0. They do not hold for free

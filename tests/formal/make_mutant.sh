@@ -1,8 +1,8 @@
 #!/bin/bash
 # tests/formal/make_mutant.sh SYMBOL 0|1 OUT
 # Writes a copy of lzp_huff_dist.sv to OUT in which the word test of SYMBOL's used flag
-# (the condition of line 60) is held at the given value, under the module name
-# lzp_huff_dist_mutant. The test stays a loop condition, so only that symbol's
+# (line 59, which guards the flag write of line 60) is held at the given value, under the
+# module name lzp_huff_dist_mutant. The test stays a loop condition, so only that symbol's
 # iteration changes.
 set -euo pipefail
 
