@@ -65,7 +65,135 @@ proved equivalent, and 19 of 20 control mutants, with two proved equivalent.
      - Killed in directed: chain and even trees leave a stale node word in the first fetch slot,
        and the mutant sends wrong code lengths for block 28.
    * - 91 (control), ``lzp_huff_dist.sv`` line 60, the word test of symbol 25's used flag
-     - Equivalent in use, checked by a run and not proved: the flag differs only during a
-       histogram copy, whose last word is symbol 25's own. A shadow of the mutated flag in a
-       scratch copy of the RTL differed 9 to 64 cycles a run during copies and 0 times at 391 to
-       6,139 reads across the twelve runs. The sign-off's proof did not finish in its time.
+     - Equivalent in use, proved from the first core reset on by ``make mutant91-proof``
+       (below): the flag differs only during a histogram copy, whose last word is symbol 25's
+       own. The proof leaves out the cycles before the first reset, and the join of its two
+       parts is argued, not checked by a tool. A shadow of the mutated flag in a scratch copy
+       of the RTL had differed 9 to 64 cycles a run during copies and 0 times at 391 to 6,139
+       reads across the twelve runs. The sign-off's proof did not finish in its time.
+
+Proof of control mutant 91
+--------------------------
+
+Control mutant 91 holds the word test of symbol 25's used flag (``lzp_huff_dist.sv`` line 60) at
+1, so every distance word of a histogram copy writes its lane 0 into ``used_q[25]``. A copy sends
+words 0 to 63 in order, so the distance words 58 to 63 come last, and word 63 (distance word 5)
+is symbol 25's own. The flag therefore ends the copy with its true value. The flag is read by the ranking, which starts after the copy, and by the
+leaf weights that the merge engine takes while it merges the distance tree.
+
+The team's equivalence check was tried first (``tools/equivalence_runs.rst``). On the module
+alone, with free inputs, it reported a difference at ``run_weight[1]`` and named ``used_q[25]``.
+On the whole design with the mutated copy it ended without an answer after 1,180 s, having found
+no relation between the registers. It takes no assumption on the inputs of a unit beyond
+constants, so it cannot state the copy order on which the mutant depends. The proof below
+therefore uses the open tools: Yosys with its SystemVerilog reader, SBY, Z3 and ABC's PDR.
+
+The proof has two parts, which share the monitor ``dist_copy_ready`` on the inputs of ``u_dist``.
+Its output ``ready`` is high from power-up, goes low on ``clear`` and on a load of words 0 to 4,
+and goes high on a load of word 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Design
+     - Claim
+     - Engine
+     - Result
+   * - ``dist``
+     - ``lzp_huff_dist`` and its mutated copy, shared inputs, equal power-up state, every input
+       free under the rules of ``contract``
+     - every output equal in every cycle, ``run_weight`` equal while ``ready``
+     - k-induction, depth 2, Z3
+     - PASS in 7 s
+   * - ``contract``
+     - ``lzp_huff`` with both ``lzp_hist`` wired as in ``einbeck_lzp``, every other input free,
+       memory read data free, core reset in the first cycle
+     - outside reset and ``clear``, ``runs_start`` only while ``ready`` and no load while
+       ``ready``, and ``merge_dist`` only while ``ready``
+     - k-induction, depth 2, Z3
+     - PASS in 28 s
+   * - ``contract_pdr``
+     - as ``contract``
+     - as ``contract``
+     - PDR
+     - PASS in 38 s
+
+``dist`` needs four invariants: the registers other than ``used_q`` are equal, the flags other
+than symbol 25's are equal, all flags are equal while ``ready``, and a ranking runs only while
+``ready``. ``contract`` needs the histograms' word order (each copy word is the one after the last,
+and ``copy_done`` comes with word 63 alone) and the copy step's relation to it (the step ends on
+word 63, and the copy word after it can only be word 0). Both sets are proved with the claims.
+
+The parts join by induction over cycles. While both builders hold equal state outside ``u_dist``,
+the two ``u_dist`` see the same inputs, and ``contract`` holds for them. ``dist`` then gives equal
+outputs, except ``run_weight`` outside ``ready``, and the builder reads ``dist_run_weight`` only
+through the merge engine's input select (``lzp_huff.sv`` line 305), which ``merge_dist`` keeps
+off outside ``ready``. The next state is then equal too. The free inputs of the builder and the
+histograms and the free memory data cover every behaviour of the rest of the core, so the mutant
+is equivalent in use from the first cycle of a core reset.
+
+Summary lines of the three proofs::
+
+    [dist] summary: engine_0 (smtbmc z3) returned pass for induction
+    [dist] summary: successful proof by k-induction.
+    [contract] summary: engine_0 (smtbmc z3) returned pass for induction
+    [contract] summary: successful proof by k-induction.
+    [contract_pdr] engine_0: Property proved.  Time =     0.51 sec
+    [contract_pdr] summary: engine_0 (abc pdr) returned PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor 91
+     - Before
+     - After
+   * - Evidence
+     - a shadow register in the twelve bench runs, 0 differences at reads
+     - the two proofs, from the first core reset on
+   * - Status
+     - equivalent in use, not proved
+     - proved equivalent in use, with the gaps listed below
+
+The same proofs fail on wrong inputs, each with a counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Input
+     - Result
+   * - ``symbol20``
+     - symbol 20's word test stuck at 1, proof as ``dist``
+     - FAIL at step 1, flags other than symbol 25's differ
+   * - ``symbol0``
+     - symbol 0's word test stuck at 1, proof as ``dist``
+     - FAIL at step 1, as ``symbol20``
+   * - ``stuck0``
+     - symbol 25's word test stuck at 0, proof as ``dist``
+     - FAIL at step 1, flags differ while ``ready``
+   * - ``symbol20_outputs``, ``stuck0_outputs``
+     - as ``symbol20`` and ``stuck0``, outputs alone, bounded to 12 cycles
+     - FAIL at step 1, ``run_weight`` differs while ``ready``
+   * - ``huff_alone``
+     - ``contract`` with the builder's copy inputs free instead of the histograms
+     - FAIL at step 4, ``runs_start`` after a copy that ended on word 2
+
+``make mutant91-proof`` writes the mutated copies with ``tests/formal/make_mutant.sh`` under
+``build/einbeck_lzp/formal/mutant91/``, runs the nine tasks of ``tests/formal/mutant91.sby`` one
+after another, and fails unless the three proofs pass and the six other tasks fail. On a clean
+checkout of commit 629c702 it passed in 2 min 37 s, with at most two solver processes at a time.
+With the copy of symbol 20 given to ``dist`` in place of mutant 91's, it stopped with an error.
+
+Tools: Yosys 0.69+post with ``read_slang``, SBY v0.68, Z3 4.13.3 and the ABC in that Yosys. Yices
+2.7.0 was tried first on ``dist`` and had not finished step 0 of the base case or of the
+induction after 5 minutes (15 before the memories were mapped to flip-flops), while Z3 took 7 s,
+so every task runs on Z3.
+
+The following stay outside the proof:
+
+- the cycles before the first core reset, whose start state the chip does not fix
+- the statement that line 305 is the only reader of ``dist_run_weight``, which rests on the text
+  of ``lzp_huff.sv``
+- the join of the two parts, which is argued above and not checked by a tool
+- scan mode, since the RTL holds no scan logic

@@ -111,7 +111,7 @@ later netlist. The sign-off configurations hold the die area as a goal on `die_a
 | `models/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `model/` | the reference model of the whole function |
 | `tb/` | the self-checking top-level bench |
-| `tests/` | unit benches, the model's self-test, directed cases, the macro model test, the scan shift and four-state reset benches |
+| `tests/` | unit benches, the model's self-test, directed cases, the macro model test, the scan shift and four-state reset benches, formal proofs |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout scripts, floorplan through GDS, and the hand-off views |
 | `scripts/` | the layout check, the clock check and the scan chain tracer |
@@ -140,7 +140,8 @@ GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at the slow a
 timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. Other
 targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds`,
 `make picture`, `make eco1`, `make eco2`. All build output goes to `build/`, which is best made a
-link to a folder outside the checkout.
+link to a folder outside the checkout. `make mutant91-proof` proves the sign-off's surviving
+control mutant 91 equivalent in use from the first core reset on (`runs/mutants_first.rst`).
 
 ## Tools
 
