@@ -84,68 +84,15 @@ module dist_mutant_miter
     end
   end
 
-  // registers of both copies, the used flags apart
-  logic same_state;
-  logic same_used;
-
-  always_comb begin
-    same_state = original.used_count_q == mutant.used_count_q
-      && original.ranking_q == mutant.ranking_q
-      && original.broadcast_q == mutant.broadcast_q
-      && original.emitting_q == mutant.emitting_q
-      && original.emit_rank_q == mutant.emit_rank_q
-      && original.key_q == mutant.key_q
-      && original.key_symbol_q == mutant.key_symbol_q
-      && original.key_used_q == mutant.key_used_q
-      && original.compare_q == mutant.compare_q
-      && original.scan_rank == mutant.scan_rank;
-    for (int symbol = 0; symbol < DIST_SYMBOLS; symbol++) begin
-      same_state = same_state
-        && original.count_q[symbol] == mutant.count_q[symbol]
-        && original.rank_q[symbol] == mutant.rank_q[symbol];
-    end
-    same_used = original.used_q == mutant.used_q;
-  end
-
-  // both copies power up alike
+  // first cycle
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
-  always_comb begin
-    if (!started) begin
-      assume (same_state && same_used);
-    end
-  end
-
-  // outputs
-  always_comb begin
-    assert (original_run_valid == mutant_run_valid);
-    assert (original_run_left == mutant_run_left);
-    assert (original_runs_done == mutant_runs_done);
-    assert (original_used_total == mutant_used_total);
-    assert (original_scan_rank == mutant_scan_rank);
-    if (ready) begin
-      assert (original_run_weight == mutant_run_weight);
-    end
-  end
-
-  // induction invariants: the flags may differ only in symbol 25 and only while not ready,
-  // and a ranking runs only while ready. The bounded runs on other mutants leave them out,
-  // so that a counterexample shows a difference at the outputs.
-`ifndef OUTPUTS_ONLY
-  always_comb begin
-    assert (same_state);
-    assert ({original.used_q[29:26], original.used_q[24:0]} == {mutant.used_q[29:26], mutant.used_q[24:0]});
-    if (ready) begin
-      assert (same_used);
-    end
-    if (original.ranking_q) begin
-      assert (ready);
-    end
-  end
-`endif
+`define DIST_ORIGINAL original
+`define DIST_MUTANT mutant
+`include "dist_pair.svh"
 
 endmodule

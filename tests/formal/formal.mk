@@ -3,8 +3,8 @@
 # pass and the runs on other mutants and on the builder without its histograms must fail
 
 FORMAL_BUILD ?= $(BUILD)/formal/mutant91
-MUTANT91_PROOFS := dist contract contract_pdr
-MUTANT91_FAILS := huff_alone symbol20 symbol0 stuck0 symbol20_outputs stuck0_outputs
+MUTANT91_PROOFS := dist contract contract_pdr joined
+MUTANT91_FAILS := huff_alone symbol20 symbol0 stuck0 symbol20_outputs stuck0_outputs joined_symbol20
 
 .PHONY: mutant91-proof
 

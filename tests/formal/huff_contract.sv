@@ -234,4 +234,45 @@ module huff_contract
 
 `endif
 
+  // a mutated copy of u_dist on the same inputs, checked against it like the two copies of
+  // dist_mutant_miter, and at every cycle that the merge engine takes its run weight
+`ifdef SHADOW
+  logic        shadow_run_valid;
+  logic [11:0] shadow_run_weight;
+  logic [8:0]  shadow_run_left;
+  logic        shadow_runs_done;
+  logic [8:0]  shadow_used_total;
+  logic [24:0] shadow_scan_rank;
+
+  lzp_huff_dist_mutant u_shadow (
+    .clk        (clk),
+    .rst_n      (u_huff.u_dist.rst_n),
+    .checks_on  (1'b0),
+    .clear      (u_huff.u_dist.clear),
+    .load_valid (u_huff.u_dist.load_valid),
+    .load_word  (u_huff.u_dist.load_word),
+    .load_counts(u_huff.u_dist.load_counts),
+    .runs_start (u_huff.u_dist.runs_start),
+    .run_valid  (shadow_run_valid),
+    .run_weight (shadow_run_weight),
+    .run_left   (shadow_run_left),
+    .run_take   (u_huff.u_dist.run_take),
+    .runs_done  (shadow_runs_done),
+    .used_total (shadow_used_total),
+    .scan_valid (u_huff.u_dist.scan_valid),
+    .scan_word  (u_huff.u_dist.scan_word),
+    .scan_rank  (shadow_scan_rank)
+  );
+
+`define DIST_ORIGINAL u_huff.u_dist
+`define DIST_MUTANT u_shadow
+`include "dist_pair.svh"
+
+  always_comb begin
+    if (u_huff.merge_dist) begin
+      assert (u_huff.dist_run_weight == shadow_run_weight);
+    end
+  end
+`endif
+
 endmodule
