@@ -67,8 +67,7 @@ proved equivalent, and 19 of 20 control mutants, with two proved equivalent.
    * - 91 (control), ``lzp_huff_dist.sv`` line 60, the word test of symbol 25's used flag
      - Equivalent in use, proved from the first core reset on by ``make mutant91-proof``
        (below): the flag differs only during a histogram copy, whose last word is symbol 25's
-       own. The proof leaves out the cycles before the first reset, and the join of its two
-       parts is argued, not checked by a tool. A shadow of the mutated flag in a scratch copy
+       own. The proof leaves out the cycles before the first reset. A shadow of the mutated flag in a scratch copy
        of the RTL had differed 9 to 64 cycles a run during copies and 0 times at 391 to 6,139
        reads across the twelve runs. The sign-off's proof did not finish in its time.
 
@@ -105,7 +104,7 @@ and goes high on a load of word 5.
        free under the rules of ``contract``
      - every output equal in every cycle, ``run_weight`` equal while ``ready``
      - k-induction, depth 2, Z3
-     - PASS in 7 s
+     - PASS in 6 s
    * - ``contract``
      - ``lzp_huff`` with both ``lzp_hist`` wired as in ``einbeck_lzp``, every other input free,
        memory read data free, core reset in the first cycle
@@ -117,21 +116,30 @@ and goes high on a load of word 5.
      - as ``contract``
      - as ``contract``
      - PDR
-     - PASS in 38 s
+     - PASS in 43 s
+   * - ``joined``
+     - as ``contract``, with a mutated copy of ``u_dist`` beside it on the same inputs
+     - the claims of ``contract``, those of ``dist`` between ``u_dist`` and the copy, and an
+       equal ``run_weight`` in every cycle that ``merge_dist`` is high
+     - k-induction, depth 2, Z3
+     - PASS in 26 s
 
 ``dist`` needs four invariants: the registers other than ``used_q`` are equal, the flags other
 than symbol 25's are equal, all flags are equal while ``ready``, and a ranking runs only while
 ``ready``. ``contract`` needs the histograms' word order (each copy word is the one after the last,
 and ``copy_done`` comes with word 63 alone) and the copy step's relation to it (the step ends on
-word 63, and the copy word after it can only be word 0). Both sets are proved with the claims.
+word 63, and the copy word after it can only be word 0). Both sets are proved with the claims,
+and ``joined`` takes both, with the checks of ``dist`` shared through
+``tests/formal/dist_pair.svh``.
 
-The parts join by induction over cycles. While both builders hold equal state outside ``u_dist``,
-the two ``u_dist`` see the same inputs, and ``contract`` holds for them. ``dist`` then gives equal
-outputs, except ``run_weight`` outside ``ready``, and the builder reads ``dist_run_weight`` only
-through the merge engine's input select (``lzp_huff.sv`` line 305), which ``merge_dist`` keeps
-off outside ``ready``. The next state is then equal too. The free inputs of the builder and the
-histograms and the free memory data cover every behaviour of the rest of the core, so the mutant
-is equivalent in use from the first cycle of a core reset.
+``dist`` and ``contract`` join by induction over cycles, and ``joined`` checks that join in one
+run. The builder reads ``dist_run_weight`` only through the merge engine's input select
+(``lzp_huff.sv`` line 305), which takes it while ``merge_dist`` is high. In every run of the
+builder with both histograms, the mutated copy beside ``u_dist`` therefore gives every value
+that the builder reads. A builder with the mutated ``u_dist`` then runs cycle by cycle like the
+original, since its ``u_dist`` sees the same inputs as the copy. The free inputs of the builder
+and the histograms and the free memory data cover every behaviour of the rest of the core, so
+the mutant is equivalent in use from the first cycle of a core reset.
 
 Summary lines of the three proofs::
 
@@ -139,8 +147,9 @@ Summary lines of the three proofs::
     [dist] summary: successful proof by k-induction.
     [contract] summary: engine_0 (smtbmc z3) returned pass for induction
     [contract] summary: successful proof by k-induction.
-    [contract_pdr] engine_0: Property proved.  Time =     0.51 sec
+    [contract_pdr] engine_0: Property proved.  Time =     0.80 sec
     [contract_pdr] summary: engine_0 (abc pdr) returned PASS
+    [joined] summary: successful proof by k-induction.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +159,7 @@ Summary lines of the three proofs::
      - After
    * - Evidence
      - a shadow register in the twelve bench runs, 0 differences at reads
-     - the two proofs, from the first core reset on
+     - the proofs, from the first core reset on
    * - Status
      - equivalent in use, not proved
      - proved equivalent in use, with the gaps listed below
@@ -178,16 +187,22 @@ The same proofs fail on wrong inputs, each with a counterexample:
    * - ``huff_alone``
      - ``contract`` with the builder's copy inputs free instead of the histograms
      - FAIL at step 4, ``runs_start`` after a copy that ended on word 2
+   * - ``joined_symbol20``
+     - ``joined`` with symbol 20's copy beside ``u_dist``, PDR
+     - FAIL at step 1, flags other than symbol 25's differ
 
 ``make mutant91-proof`` writes the mutated copies with ``tests/formal/make_mutant.sh`` under
-``build/einbeck_lzp/formal/mutant91/``, runs the nine tasks of ``tests/formal/mutant91.sby`` one
-after another, and fails unless the three proofs pass and the six other tasks fail. On a clean
-checkout of commit 629c702 it passed in 2 min 37 s, with at most two solver processes at a time.
-With the copy of symbol 20 given to ``dist`` in place of mutant 91's, it stopped with an error.
+``build/einbeck_lzp/formal/mutant91/``, runs the eleven tasks of ``tests/formal/mutant91.sby`` one
+after another, and fails unless the four proofs pass and the seven other tasks fail. On a clean
+checkout with the formal files of commit e01db2b it passed in 3 min 52 s, with at most two solver
+processes at a time. With the copy of symbol 20 given to ``dist`` in place of mutant 91's, it
+stopped with an error. A bounded run of ``joined`` over 120 cycles with symbol 20's copy and the
+outputs alone, meant to show a difference at the builder's reads, had not ended when its 10 minutes
+ran out, and is not part of the target.
 
 Tools: Yosys 0.69+post with ``read_slang``, SBY v0.68, Z3 4.13.3 and the ABC in that Yosys. Yices
 2.7.0 was tried first on ``dist`` and had not finished step 0 of the base case or of the
-induction after 5 minutes (15 before the memories were mapped to flip-flops), while Z3 took 7 s,
+induction after 5 minutes (15 before the memories were mapped to flip-flops), while Z3 took 6 s,
 so every task runs on Z3.
 
 The following stay outside the proof:
@@ -195,5 +210,6 @@ The following stay outside the proof:
 - the cycles before the first core reset, whose start state the chip does not fix
 - the statement that line 305 is the only reader of ``dist_run_weight``, which rests on the text
   of ``lzp_huff.sv``
-- the join of the two parts, which is argued above and not checked by a tool
+- the last step above, from the copy beside ``u_dist`` to a builder that holds the mutant, which
+  is argued and not checked by a tool
 - scan mode, since the RTL holds no scan logic
