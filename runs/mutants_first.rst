@@ -164,6 +164,9 @@ Summary lines of the three proofs::
      - equivalent in use, not proved
      - proved equivalent in use, with the gaps listed below
 
+The sign-off still counts mutant 91 as a survivor, because its own proof works on the whole
+design and gives up after about a minute. The bar of 14 of 20 control mutants is met without it.
+
 The same proofs fail on wrong inputs, each with a counterexample:
 
 .. list-table::
