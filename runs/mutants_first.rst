@@ -74,11 +74,12 @@ proved equivalent, and 19 of 20 control mutants, with two proved equivalent.
 Proof of control mutant 91
 --------------------------
 
-Control mutant 91 holds the word test of symbol 25's used flag (``lzp_huff_dist.sv`` line 60) at
-1, so every distance word of a histogram copy writes its lane 0 into ``used_q[25]``. A copy sends
-words 0 to 63 in order, so the distance words 58 to 63 come last, and word 63 (distance word 5)
-is symbol 25's own. The flag therefore ends the copy with its true value. The flag is read by the ranking, which starts after the copy, and by the
-leaf weights that the merge engine takes while it merges the distance tree.
+Control mutant 91 holds the word test of symbol 25's used flag (``lzp_huff_dist.sv`` line 60) at 1,
+so every distance word of a histogram copy writes its lane 0 into ``used_q[25]``. A copy sends words
+0 to 63 in order, so the distance words 58 to 63 come last, and word 63 (distance word 5) is symbol
+25's own. The flag therefore ends the copy with its true value. The flag is read by the ranking,
+which starts after the copy, and by the leaf weights that the merge engine takes while it merges the
+distance tree.
 
 The team's equivalence check was tried first (``tools/equivalence_runs.rst``). On the module
 alone, with free inputs, it reported a difference at ``run_weight[1]`` and named ``used_q[25]``.
@@ -87,9 +88,9 @@ no relation between the registers. It takes no assumption on the inputs of a uni
 constants, so it cannot state the copy order on which the mutant depends. The proof below
 therefore uses the open tools: Yosys with its SystemVerilog reader, SBY, Z3 and ABC's PDR.
 
-The proof has two parts, which share the monitor ``dist_copy_ready`` on the inputs of ``u_dist``.
-Its output ``ready`` is high from power-up, goes low on ``clear`` and on a load of words 0 to 4,
-and goes high on a load of word 5.
+The proof has two parts and a run that joins them, which share the monitor ``dist_copy_ready`` on
+the inputs of ``u_dist``. Its output ``ready`` is high from power-up, goes low on ``clear`` and on a
+load of words 0 to 4, and goes high on a load of word 5.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +142,7 @@ original, since its ``u_dist`` sees the same inputs as the copy. The free inputs
 and the histograms and the free memory data cover every behaviour of the rest of the core, so
 the mutant is equivalent in use from the first cycle of a core reset.
 
-Summary lines of the three proofs::
+Summary lines of the four proofs::
 
     [dist] summary: engine_0 (smtbmc z3) returned pass for induction
     [dist] summary: successful proof by k-induction.
@@ -206,7 +207,7 @@ ran out, and is not part of the target.
 Tools: Yosys 0.69+post with ``read_slang``, SBY v0.68, Z3 4.13.3 and the ABC in that Yosys. Yices
 2.7.0 was tried first on ``dist`` and had not finished step 0 of the base case or of the
 induction after 5 minutes (15 before the memories were mapped to flip-flops), while Z3 took 6 s,
-so every task runs on Z3.
+so every SMT task runs on Z3.
 
 The following stay outside the proof:
 
