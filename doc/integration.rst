@@ -702,9 +702,6 @@ Open items
 * DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them (runs/signoff_six.rst).
 * The GDS holds empty cells for the memories.
 * ``clk`` insertion and skew at the fast corner, and the ``pclk`` tree, are not measured.
-* In the release's ``make signoff``, ECO 1 passed every check of its layout and failed ``record``
-  on a stale row of the project's open items. With the row removed, its whole sign-off alone gave
-  SIGNOFF PASS with the same figures (README, Release 1.0).
 * The sign-off's ``rtl`` check leaves 16 registers (``u_huff.u_merge.fetch_tag_q``) to random
   cycles; ``make final-eqcheck``, ``make eco1-eqcheck`` and ``make eco2-eqcheck`` prove them.
 * The hand-off's own IR report (``build/handoff/<revision>/reports/ir_drop.rpt``) assumes more

@@ -1,12 +1,11 @@
 Release 1.0: sign-off of the base and both ECO revisions
 =======================================================
 
-One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 13e66d1 with an empty
-``build/``. Commit 13e66d1 has the sources, scripts and configuration of commit 89a49ea; later
-commits change documents and run records only, and the two below. The run rebuilt the base from
-synthesis to GDS and signed it off with the own checks, then built ECO 1 on the base's routed
-database and ECO 2 on ECO 1's, and signed off each with its own checks. It took 4 h 32 min of
-wall time, and its largest process held 25.7 GB.
+One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 23466e1 with an empty
+``build/``. It rebuilt the base from synthesis to GDS and signed it off with the own checks, then
+built ECO 1 on the base's routed database and ECO 2 on ECO 1's, and signed off each with its own
+checks. It gave SIGNOFF PASS at all three levels, and every own check passed. It took
+4 h 28 min of wall time, and its largest process held 25.2 GB.
 
 .. list-table::
    :header-rows: 1
@@ -18,33 +17,47 @@ wall time, and its largest process held 25.7 GB.
      - SIGNOFF PASS, 27 checks passed
      - clock, scan shift, four-state reset and layout checks pass
    * - ECO 1
-     - SIGNOFF FAIL, 28 checks passed, ``record`` failed
+     - SIGNOFF PASS, 28 checks passed
      - clock, scan shift and four-state reset checks pass
    * - ECO 2
      - SIGNOFF PASS, 28 checks passed
      - clock, scan shift and four-state reset checks pass
 
 Not applicable in every revision: lock (a clone has no locked limits beside it), antenna (the kit
-has no antenna rules), rebuilt, levels and faults; for the base also frozen, since the base
-freezes nothing. ``record`` is not applicable in the base and ECO 2, because ``--record`` writes
-the figures to ``runs/signoff.csv`` and compares nothing.
+has no antenna rules), rebuilt, levels, faults and record (``--record`` writes the figures to
+``runs/signoff.csv`` and compares nothing); for the base also frozen, since the base freezes
+nothing. The verdict lines::
 
-ECO 1 failed ``record`` alone, on the project's own list of open items::
+    SIGNOFF PASS einbeck_lzp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS einbeck_lzp_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS einbeck_lzp_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-    FAIL  record       0 of 1 items passed, 0 s
-            fail pending/*: nothing fails under the pending row einbeck_lzp_eco1:record: remove the row
-            note: 17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL einbeck_lzp_eco1 (not signed off): 28 passed; failed: record
+and the own checks::
 
-The row in ``signoff/pending`` held ECO 1's stale four-candidate figures open, and the sign-off
-fails a pending row that nothing fails under. Every check on ECO 1's layout passed. Commit a7b2482
-removes the row and takes the figures that this run wrote for both ECO revisions into
-``runs/signoff.csv``.
+    base  clock check: insertion 283.5 to 343.1 ps, skew 59.6 ps; pass at the slow and the fast corner
+    base  scan shift: PASS, 17 chains, 8711 flops, 1155 shifts
+    base  reset x check: PASS
+    base  layout check (floorplan): clean; layout check (placed): clean
+    eco1  clock check: insertion 283.6 to 343.3 ps, skew 59.6 ps; pass at the slow and the fast corner
+    eco1  scan shift: PASS, 17 chains, 8718 flops, 1169 shifts
+    eco1  reset x check: PASS
+    eco2  clock check: insertion 283.7 to 343.3 ps, skew 59.6 ps; pass at the slow and the fast corner
+    eco2  scan shift: PASS, 17 chains, 8722 flops, 1169 shifts
+    eco2  reset x check: PASS
+
+make ended with exit 0 (``/usr/bin/time -v``: 4:27:38 elapsed, 26,382,548 kB maximum resident).
+
+Every figure of the three reports equals that of the earlier run of 13e66d1 below, except the
+simulator's run time, and ``runs/signoff.csv`` came out unchanged. Commit 23466e1 differs from
+13e66d1 in run records, documents, the ECO figures of ``runs/signoff.csv``, the removed
+``signoff/pending`` row, ``make final-eqcheck`` (``flow/flow.mk``) and the hand-off's abstract
+and its checks (``handoff_lef.rst``). None of them is read by the layout of any revision.
 
 Figures
 -------
 
-From each revision's ``build/signoff/<name>/report.json`` of this run:
+From each revision's ``build/signoff/<name>/report.json`` of the run of 23466e1, equal to those of
+the run of 13e66d1:
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +146,56 @@ Notes that the sign-off printed
   routed netlist equal to the RTL in full, and ``make eco1-eqcheck`` and ``make eco2-eqcheck`` the
   ECO netlists (``tools/equivalence_runs.rst``).
 * ``mutants``: control survivor 91 in the base's and ECO 2's draws, the word test of a used flag
-  in ``lzp_huff_dist``; ECO 1's draw caught all 20. Its reading is in ``mutants_first.rst``.
+  in ``lzp_huff_dist``; ECO 1's draw caught all 20. ``make mutant91-proof`` proves it equivalent in
+  use from the first core reset on, with the gaps listed in ``mutants_first.rst``. Neither ECO
+  patch touches ``lzp_huff_dist``, ``lzp_huff`` or ``lzp_hist``, whose inputs the proof leaves
+  free, so it holds for ECO 2's draw too.
 * ``drc``: the deck ran on 209 of the die's 1,044 windows.
 * ``slack``, ``power``, ``ir``: paths through the memories, power and drop are estimates, since
   the memories have typical-only views and the specification's power.
+
+Earlier run of 13e66d1
+----------------------
+
+The first ``make signoff SIGNOFF_ARGS=--record`` of the release ran on a clean clone of commit
+13e66d1 with an empty ``build/``. Commit 13e66d1 has the sources, scripts and configuration of commit 89a49ea; later
+commits change documents and run records only, and the two below. The run rebuilt the base from
+synthesis to GDS and signed it off with the own checks, then built ECO 1 on the base's routed
+database and ECO 2 on ECO 1's, and signed off each with its own checks. It took 4 h 32 min of
+wall time, and its largest process held 25.7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Own checks
+   * - Base
+     - SIGNOFF PASS, 27 checks passed
+     - clock, scan shift, four-state reset and layout checks pass
+   * - ECO 1
+     - SIGNOFF FAIL, 28 checks passed, ``record`` failed
+     - clock, scan shift and four-state reset checks pass
+   * - ECO 2
+     - SIGNOFF PASS, 28 checks passed
+     - clock, scan shift and four-state reset checks pass
+
+Not applicable in every revision: lock (a clone has no locked limits beside it), antenna (the kit
+has no antenna rules), rebuilt, levels and faults; for the base also frozen, since the base
+freezes nothing. ``record`` is not applicable in the base and ECO 2, because ``--record`` writes
+the figures to ``runs/signoff.csv`` and compares nothing.
+
+ECO 1 failed ``record`` alone, on the project's own list of open items::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row einbeck_lzp_eco1:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL einbeck_lzp_eco1 (not signed off): 28 passed; failed: record
+
+The row in ``signoff/pending`` held ECO 1's stale four-candidate figures open, and the sign-off
+fails a pending row that nothing fails under. Every check on ECO 1's layout passed. Commit a7b2482
+removes the row and takes the figures that this run wrote for both ECO revisions into
+``runs/signoff.csv``.
 
 ECO 1 after the pending row was removed
 ---------------------------------------
@@ -157,9 +216,8 @@ Its figures equal those of the table above (setup +170.6 ps, hold +9.8 ps, shift
 slew 26.5 ps, drop 2.22% and 2.17%, 157.0 mW, 130 cells added and none moved, control mutants 20
 of 20), and ``runs/signoff.csv`` came out unchanged.
 
-So each revision has a recorded SIGNOFF PASS and passing own checks: the base and ECO 2 in the
-three-level run of 13e66d1, ECO 1 in this run of a7b2482. No single ``make signoff`` has yet given
-PASS at all three levels; the next one on a clean checkout needs about 4.5 hours.
+The run of 23466e1 at the top of this record then gave PASS at all three levels in one
+``make signoff``.
 
 Equivalence and hand-off
 ------------------------

@@ -179,7 +179,7 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,747.6 base, 8,767.6 ECO 2
-   * - release 1.0: ``make signoff --record`` on a clean checkout of 13e66d1, all three revisions (``release_1_0.rst``)
+   * - release run of 13e66d1: ``make signoff --record`` on a clean checkout, all three revisions (``release_1_0.rst``)
      - GDS; base and ECO 2 SIGNOFF PASS; ECO 1 28 checks pass, ``record`` fails on a stale pending row
      - +170.7 base, +170.6 ECO 1, +163.6 ECO 2
      - 0
@@ -195,3 +195,11 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,761.0
+   * - release 1.0: ``make signoff --record`` on a clean checkout of 23466e1, all three revisions (``release_1_0.rst``)
+     - GDS; base, ECO 1 and ECO 2 SIGNOFF PASS, own checks pass
+     - +170.7 base, +170.6 ECO 1, +163.6 ECO 2
+     - 0
+     - +11.4, +9.8, +9.8 fast
+     - 0
+     - 0
+     - 8,747.6 base, 8,761.0 ECO 1, 8,767.6 ECO 2

@@ -18,38 +18,33 @@ its two work memories to the west, and the histograms at the foot of the aisle.
 
 ## Release 1.0
 
-Release 1.0 is commit 13e66d1. It has the sources, scripts and configuration of commit 89a49ea;
-later commits change documents, run records, `runs/signoff.csv`, `signoff/pending` and one new
-make target (`make final-eqcheck`). One `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout of 13e66d1 rebuilt all three revisions to GDS and signed them off in turn, in 4 h 32 min
-(`runs/release_1_0.rst`):
+Release 1.0 is commit 23466e1. One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
+it rebuilt the base and both ECO revisions to GDS and gave SIGNOFF PASS at all three levels, and
+every own check passed, in 4 h 28 min (`runs/release_1_0.rst`):
 
-- The base gave SIGNOFF PASS with 27 checks, and every own check passed.
-- ECO 2 gave SIGNOFF PASS with 28 checks, and every own check passed.
-- ECO 1 passed 28 checks and every own check, and failed `record` alone: the sign-off fails a row
-  of `signoff/pending` under which nothing fails, and the row for ECO 1's stale four-candidate
-  figures was still listed. Commit a7b2482 removes the row and takes the figures that the run
-  wrote into `runs/signoff.csv`. `make eco1-signoff SIGNOFF_ARGS=--record` then ran in the same
-  checkout at commit a7b2482, on the layouts that it had built, and gave SIGNOFF PASS with 28
-  checks, with the same figures, and every own check passed (1 h 32 min).
+- The base gave SIGNOFF PASS with 27 checks.
+- ECO 1 gave SIGNOFF PASS with 28 checks.
+- ECO 2 gave SIGNOFF PASS with 28 checks.
 
-Each revision is therefore signed off by a recorded SIGNOFF PASS and its own checks. The one
-`make signoff` of the release did not give SIGNOFF PASS at all three levels, since ECO 1's verdict
-there was FAIL on that bookkeeping row, though every check of the design passed in it; ECO 1's PASS
-comes from the second run.
+Its figures equal those of the release's first run on commit 13e66d1, in which ECO 1 failed
+`record` alone on a stale row of `signoff/pending`. Later commits add run records, documents and
+`make mutant91-proof` (`tests/formal/`), a formal proof that the sign-off's surviving control
+mutant is equivalent in use from the first core reset on, with the gaps that
+`runs/mutants_first.rst` lists.
 
-What the sign-off leaves open besides is written in `doc/integration.rst` (Open items): the
+What the sign-off leaves open is written in `doc/integration.rst` (Open items): the
 memories have typical-only timing views, so paths through them, power and IR drop are estimates;
 the sign-off's DRC samples 209 of the die's 1,044 windows; the GDS holds empty cells for the
 memories; the sign-off's `rtl` check leaves 16 registers to random cycles, which `make
 final-eqcheck`, `make eco1-eqcheck` and `make eco2-eqcheck` prove in full. The clock insertion of
 every revision is within 7 ps of its limit.
 
-Figures are from that run (`runs/release_1_0.rst`) unless the last column says otherwise.
+Figures are from the release run of 23466e1 (`runs/release_1_0.rst`) unless the last column says
+otherwise.
 
 | Target | Required | Base | ECO 1 | ECO 2 | From |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (a7b2482); in the three-level run, `record` FAIL on the pending row | SIGNOFF PASS, 28 checks | `signoff run` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `signoff run` |
 | Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | 2,290 | 2,290 | sign-off `goals` |
 | Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | +170.6 ps | +163.6 ps | sign-off `slack` |
 | Hold slack, fast corner | 0 or better | +11.4 ps | +9.8 ps | +9.8 ps | sign-off `slack` |
@@ -132,12 +127,14 @@ and the layout check. It takes about 10 to 15 minutes.
 `make signoff` signs off the base and both ECO revisions in turn. For each it builds the layout
 to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
 shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
-and for the base the layout check. It took 4 h 32 min for all three on a clean checkout, and its
-largest process held 25.7 GB, so run one at a time. `make final-eqcheck`, `make eco1-eqcheck` and
+and for the base the layout check. It took 4 h 28 min for all three on a clean checkout, and its
+largest process held 25.2 GB, so run one at a time. `make final-eqcheck`, `make eco1-eqcheck` and
 `make eco2-eqcheck` prove each revision's final netlist equal to its RTL. `make handoff` writes
 the hand-off views of all three revisions to `build/handoff/<revision>/` (routed database, DEF,
 GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at the slow and fast corners,
-timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. Other
+timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. The
+abstract obstructs M1 to M7 and gives the M8 and M9 straps as the VDD and VSS pins; the LEF reader
+reads it back, and a scratch top routes into two instances of it (`runs/handoff_lef.rst`). Other
 targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds`,
 `make picture`, `make eco1`, `make eco2`. All build output goes to `build/`, which is best made a
 link to a folder outside the checkout. `make mutant91-proof` proves the sign-off's surviving
