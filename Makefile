@@ -13,7 +13,7 @@ include tools/sim.mk
 -include flow/handoff.mk
 -include tests/formal/formal.mk
 
-.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean
+.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean compact compact-signoff
 
 # continuous integration: sources, bench and mutants, then the flow through global placement
 test: ci
@@ -56,6 +56,17 @@ signoff-checks:
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) reset-x-check-netlist CHECK_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) layout-check PLACED_STAGE=place
+
+# the compact derivative: the base's netlist in a smaller outline, built in its own folder,
+# with its clock nets held to 100 ps of slew
+COMPACT := BUILD=build/$(TOP)_compact OUTLINE=compact SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml \
+  POWER_SOURCES=flow/power_sources_compact.toml CLOCK_SLEW_LIMIT_PS=100 IMAGE_PREFIX=compact_
+
+compact:
+	$(MAKE) $(COMPACT) gds
+
+compact-signoff:
+	$(MAKE) $(COMPACT) signoff-base
 
 clean:
 	rm -rf $(BUILD)

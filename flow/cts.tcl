@@ -100,8 +100,22 @@ set south_net [clock_net clock_trunk_south]
 set aisle_trunk_net [clock_net clock_trunk_aisle]
 set aisle_net [clock_net clock_tap_aisle]
 clock_buffer clock_trunk_root_buffer $trunk_master [expr {$core_left + 1.0}] $pin_y $clock_net $root_net
-clock_buffer clock_trunk_centre_buffer $south_trunk_master $centre_x [expr {($core_bottom + $strip_bottom) / 2}] $root_net $south_net
-clock_buffer clock_trunk_aisle_buffer $trunk_master $centre_x $strip_bottom $root_net $aisle_trunk_net
+set trunk_nets [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle]
+
+# The base's trunk drives both branches from the pin's buffer, and its aisle buffer saw 176 ps
+# of slew at the slow corner. The compact outline, whose clock nets stay within 100 ps, gets a
+# repeater halfway from the pin's buffer to the band centre. The base keeps its tree, which the
+# ECO revisions build on.
+set branch_net $root_net
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+  set branch_net [clock_net clock_trunk_band]
+  set band_x [expr {($core_left + 1.0 + $centre_x) / 2}]
+  set band_y [expr {($pin_y + ($core_bottom + $strip_bottom) / 2) / 2}]
+  clock_buffer clock_trunk_band_buffer $trunk_master $band_x $band_y $root_net $branch_net
+  lappend trunk_nets clock_trunk_band
+}
+clock_buffer clock_trunk_centre_buffer $south_trunk_master $centre_x [expr {($core_bottom + $strip_bottom) / 2}] $branch_net $south_net
+clock_buffer clock_trunk_aisle_buffer $trunk_master $centre_x $strip_bottom $branch_net $aisle_trunk_net
 clock_buffer clock_tap_aisle_buffer $trunk_master $centre_x [expr {($strip_bottom + $core_top) / 2}] $aisle_trunk_net $aisle_net
 foreach term $gate_pins {
   $term disconnect
@@ -200,7 +214,7 @@ foreach inst [$block getInsts] {
 
 # double width and spacing on the trunk
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 

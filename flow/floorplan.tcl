@@ -23,10 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline was fixed at RTL freeze from that synthesis (7,377.0 um2 of cells and
-# 37,521.4 um2 of macros at 46% and 1.25:1), so later netlists only report their utilization.
-set core_width 349.326
-set core_height 279.450
+# The base's outline was fixed at RTL freeze from that synthesis (7,377.0 um2 of cells and
+# 37,521.4 um2 of macros at 46% and 1.25:1), and the compact derivative's is derived from the
+# same netlist in the specification, so later netlists only report their utilization.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+switch $outline {
+  base {
+    set core_width 349.326
+    set core_height 279.450
+  }
+  compact {
+    set core_width 311.850
+    set core_height 249.480
+  }
+  default { error "floorplan: no outline named $outline" }
+}
 set row_height 0.270
 
 # pins sit on the die edge, a few rows outside the core

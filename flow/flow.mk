@@ -10,13 +10,17 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 PLACED_STAGE ?= global_place
+# the base's outline, or the compact derivative's (OUTLINE=compact)
+OUTLINE ?= base
+POWER_SOURCES ?= flow/power_sources.toml
+IMAGE_PREFIX ?=
 # the scripts that each stage sources, so that a script of a later stage rebuilds only that stage
 FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl short_rows.tcl power.tcl)
 GLOBAL_PLACE_SCRIPTS := $(addprefix flow/,setup.tcl global_place.tcl scan_stitch.tcl sparse.tcl) $(LAYOUT_SETTINGS)
 PLACE_SCRIPTS := $(addprefix flow/,setup.tcl place.tcl sparse.tcl reports.tcl) $(LAYOUT_SETTINGS)
 
 export PLATFORM_DIR THREADS
-LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) OUTLINE=$(OUTLINE)
 
 .PHONY: synth floorplan global-place place ci-flow eqcheck final-eqcheck early layout-check picture power-sources
 
@@ -68,8 +72,8 @@ early: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
 
 # the placed design against the floorplan and scan targets
 layout-check: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
-	CHECK_DESIGN=$(BUILD)/floorplan/$(TOP).odb CHECK_STAGE=floorplan $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/floorplan/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/floorplan/layout_check.log; exit 1)
-	CHECK_DESIGN=$(BUILD)/$(PLACED_STAGE)/$(TOP).odb CHECK_STAGE=placed $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/$(PLACED_STAGE)/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/$(PLACED_STAGE)/layout_check.log; exit 1)
+	CHECK_DESIGN=$(BUILD)/floorplan/$(TOP).odb CHECK_STAGE=floorplan CHECK_OUTLINE=$(OUTLINE) $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/floorplan/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/floorplan/layout_check.log; exit 1)
+	CHECK_DESIGN=$(BUILD)/$(PLACED_STAGE)/$(TOP).odb CHECK_STAGE=placed CHECK_OUTLINE=$(OUTLINE) $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/$(PLACED_STAGE)/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/$(PLACED_STAGE)/layout_check.log; exit 1)
 	grep -h "^layout check" $(BUILD)/floorplan/layout_check.log $(BUILD)/$(PLACED_STAGE)/layout_check.log
 
 # pictures of the placed design, with its macros named, and of the congestion estimate at
@@ -82,8 +86,8 @@ picture: $(BUILD)/place/$(TOP).odb
 	  -draw "$$(cat $(BUILD)/images/macros.mvg)" $(BUILD)/images/placement.png
 	PICTURE_DEF=$(BUILD)/global_place/$(TOP).def PICTURE_CONGESTION=$(BUILD)/images/congestion.png $(RUN_PICTURE) flow/picture.tcl
 	python3 flow/unit_picture.py $(BUILD)/place/$(TOP).def $(BUILD)/images/units.png > $(BUILD)/images/units.txt
-	cp $(BUILD)/images/placement.png $(BUILD)/images/congestion.png $(BUILD)/images/units.png doc/images/
+	for image in placement congestion units; do cp $(BUILD)/images/$$image.png doc/images/$(IMAGE_PREFIX)$$image.png; done
 
 # supply feed points for sign-off, from the built grid
 power-sources: $(BUILD)/floorplan/$(TOP).odb
-	$(LAYOUT_ENV) SOURCES_OUT=flow/power_sources.toml $(RUN_LAYOUT) flow/power_sources.tcl
+	$(LAYOUT_ENV) SOURCES_OUT=$(POWER_SOURCES) $(RUN_LAYOUT) flow/power_sources.tcl

@@ -129,7 +129,9 @@ set aisle_width [expr {$core_right - $core_left - 2 * $group_width}]
 set band_height [expr {$strip_bottom - $core_bottom}]
 puts [format "floorplan: %d strips a group, %.2f um wide, centre aisle %.2f um, south band %.2f um high" \
   $strip_count $group_width $aisle_width $band_height]
-if {$aisle_width < 60} { error "floorplan: the centre aisle is only $aisle_width um" }
+# the aisle holds the histogram stack with room for a channel on either side
+lassign [macro_size [lindex $greedy_histogram 0]] histogram_width histogram_height
+if {$aisle_width < $histogram_width + 2 * $channel_width} { error "floorplan: the centre aisle is only $aisle_width um" }
 
 foreach bank {0 1} {
   set j 0
@@ -171,24 +173,31 @@ foreach bank {0 1} {
   }
 }
 
-# cost windows in two columns, pins facing the six-way minimum between them, the west
-# column taking the odd one. At 24 um between the columns the minimum's wiring shorted on M6
-# at the windows' pins.
+# Cost windows in columns of three in the base and of two in the compact outline, whose
+# south band is too low for three. The first two columns stand about the centre line with
+# their pins facing the six-way minimum between them, the west column taking the odd one. A
+# third column stands east of them, pins west across a channel, where the stages of its
+# windows sit. At 24 um between the first two columns the minimum's wiring shorted on M6 at
+# the windows' pins.
 set minimum_width 30.0
 set stack_gap 2.16
 set band_margin 8.1
 lassign [macro_size [lindex $window_macros 0]] window_width window_height
+set window_rows [dict get {base 3 compact 2} $outline]
 set left_column [expr {$centre_x - $minimum_width / 2 - $window_width}]
 set right_column [expr {$centre_x + $minimum_width / 2}]
-set window_rows [expr {([llength $window_macros] + 1) / 2}]
+set outer_column [expr {$right_column + $window_width + $channel_width}]
+if {[llength $window_macros] > 3 * $window_rows} {
+  error "floorplan: [llength $window_macros] windows don't fit three columns of $window_rows"
+}
 set i 0
 foreach name $window_macros {
   set row [expr {$i % $window_rows}]
   set y [expr {$core_bottom + $band_margin + ($window_rows - 1 - $row) * ($window_height + $stack_gap)}]
-  if {$i < $window_rows} {
-    place_at $name $left_column $y MY
-  } else {
-    place_at $name $right_column $y R0
+  switch [expr {$i / $window_rows}] {
+    0 { place_at $name $left_column $y MY }
+    1 { place_at $name $right_column $y R0 }
+    2 { place_at $name $outer_column $y R0 }
   }
   incr i
 }
@@ -201,7 +210,6 @@ set windows_top [expr {$core_bottom + $band_margin + $window_rows * $window_heig
 # aisle to face.
 set aisle_gap 8.1
 set histogram_gap 4.32
-lassign [macro_size $greedy_histogram] histogram_width histogram_height
 set histogram_x [expr {$centre_x - $histogram_width / 2}]
 set histogram_y [expr {$windows_top + $aisle_gap}]
 place_at $greedy_histogram $histogram_x $histogram_y R0
@@ -217,8 +225,8 @@ set work_x [expr {$work_east_x - $unit_width - $work_width}]
 place_at [lindex $work_macros 0] $work_east_x [expr {$core_bottom + $band_margin}] R0
 place_at [lindex $work_macros 1] $work_x [expr {$core_bottom + $band_margin}] MY
 
-# every macro of the band stays clear of the strips' rows
-foreach name $work_macros {
+# every macro of the band outside the aisle stays clear of the strips' rows
+foreach name [concat $work_macros [lrange $window_macros [expr {2 * $window_rows}] end]] {
   set top [lindex [strip_box $name] 3]
   if {$top > $strip_bottom - 2 * $row_halo_y} {
     error [format "floorplan: %s reaches %.2f um, under the strips at %.2f um" $name $top $strip_bottom]

@@ -12,6 +12,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CLOCK_CHECK_STAGE ?= final
+# a clock-slew limit of the derivative's own, tighter than the SDC's
+CLOCK_SLEW_LIMIT_PS ?=
 
 .PHONY: cts route final gds clock-check
 
@@ -47,7 +49,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 # the tree at the slow corner and its slews at both, on a stage's database with its SPEF
 clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).odb
 	for corner in slow fast; do \
-	  CHECK_DESIGN=$< CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$$corner \
+	  CHECK_DESIGN=$< CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$$corner CHECK_MAX_SLEW_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	  CHECK_SPEF=$(wildcard $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).spef) \
 	  $(RUN_LAYOUT) scripts/clock_check.tcl > $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log 2>&1 \
 	  || { grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log; exit 1; }; \

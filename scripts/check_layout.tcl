@@ -32,7 +32,21 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set centre_x [expr {($core_left + $core_right) / 2}]
 
-# outline: 1.25:1, and 46% +- 2 of cells and macros at the floorplan (taps aside)
+# outline: 1.25:1, and the utilization of cells and macros at the floorplan (taps aside)
+# within 2 points of the specification's, 46% for the base and 57.7% for the compact
+# derivative; the derivative's choice strips face a histogram across the aisle
+set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "base"}]
+switch $outline {
+  base {
+    set planned_utilization 46.0
+    set aisle_room 30.0
+  }
+  compact {
+    set planned_utilization 57.7
+    set aisle_room 14.0
+  }
+  default { error "layout check: no outline named $outline" }
+}
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.25) > 0.01} { fault [format "aspect %.3f, not 1.25" $aspect] }
 lappend checked [format "aspect %.3f" $aspect]
@@ -44,7 +58,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 lappend checked [format "utilization %.1f%%" $utilization]
-if {$stage eq "floorplan" && abs($utilization - 46.0) > 2.0} { fault [format "utilization %.1f%% at the floorplan, not 46 +- 2" $utilization] }
+if {$stage eq "floorplan" && abs($utilization - $planned_utilization) > 2.0} {
+  fault [format "utilization %.1f%% at the floorplan, not %.1f +- 2" $utilization $planned_utilization]
+}
 
 # macros: strips flush with the north edge, pins into a channel or the aisle, backs
 # against a strip or the core edge; windows facing each other; the others facing room
@@ -120,7 +136,7 @@ foreach entry $strips {
       fault [format "strip %s has %.2f um behind it, not a strip, the edge or a neighbour's channel" $name $back]
     }
   }
-  if {[string match *u_choice* $name] && $front < 30.0} { fault "choice strip $name does not face the aisle" }
+  if {[string match *u_choice* $name] && $front < $aisle_room} { fault "choice strip $name does not face the aisle" }
 }
 
 # each group flush with its side edge, the choice strip innermost
@@ -165,6 +181,7 @@ foreach entry $strips {
   lassign $entry name master pins_east x0 y0 x1 y1
   set gap [clearance $entry 1]
   if {$x1 + $gap >= $core_right - 0.01 || $gap > 20.0} continue
+  if {[string match *u_choice* $name] && $pins_east} continue
   set region [list $x1 $y0 [expr {$x1 + $gap}] $y1]
   set area [expr {$gap * ($y1 - $y0)}]
   set hard 0.0

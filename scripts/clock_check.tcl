@@ -128,6 +128,10 @@ foreach line [split $sdc_text "\n"] {
     regexp {(?:^|\s)([0-9.]+)(?:\s|$)} $arguments -> slew_limit
   }
 }
+# a derivative's own limit, where it is tighter than the SDC's
+if {[info exists ::env(CHECK_MAX_SLEW_PS)] && $::env(CHECK_MAX_SLEW_PS) ne ""} {
+  if {$slew_limit eq "" || $::env(CHECK_MAX_SLEW_PS) < $slew_limit} { set slew_limit $::env(CHECK_MAX_SLEW_PS) }
+}
 foreach clock {clk pclk} {
   lassign [trace_clock $clock] pins sinks
   set worst 0.0
@@ -150,6 +154,8 @@ foreach clock {clk pclk} {
 }
 if {$slew_limit eq ""} {
   puts "clock check: $sdc_file sets no clock-path slew limit, so slews are reported only"
+} else {
+  puts "clock check: slew limit $slew_limit ps at every pin of both trees"
 }
 
 if {[llength $faults]} {
