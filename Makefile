@@ -24,6 +24,7 @@ ci: macro-models model-test
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) layout-check
+	$(MAKE) $(COMPACT) ci-flow early layout-check
 
 lock:
 	signoff lock

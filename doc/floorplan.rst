@@ -44,7 +44,9 @@ strips' south ends, next to the band, where the candidate store registers them i
 
 A channel between two facing strips carries the pins of both, 184 signal pins, of which about 100
 nets run along it (read data, address and enables). It offers 291 vertical tracks on M5 and 218 on
-M7 in 14 um, so it is used to about 35% on M5 before M7 is needed.
+M7 in 14 um. The plan expected about 35% of M5 to be used. On the routed compact derivative, whose
+strips and channels are the base's, the router used at most 46 M5 tracks of a channel over any
+stretch of its height (16%), because most nets leave the channel over the strips on M5 to M7.
 
 South band
 ~~~~~~~~~~
@@ -73,8 +75,9 @@ Blockages and density
 
 Every macro has a placement halo of 1 um. The 1.08 um gaps between back-to-back strips carry a hard
 placement blockage, because rows there would be too short for taps. The channels carry a partial
-blockage that holds cell density to 30%, enough for the D2 registers, write-data buffers and
-repeaters, so that the placer does not fill them with logic. The region between the window columns
+blockage that holds cell density to 30%. Once cut to the macro halos, a channel's rows are shorter
+than 14 um and are removed, so in practice the channels hold no cells and serve only the wiring,
+and the D2 registers stand at the strips' south ends in the band. The region between the window columns
 and the APB register region carry a partial blockage that holds density to 60%, so that each ECO
 patch can be legalized without moving more than 600 cells. Taps are placed so that every cell lies
 within 25 um of a tap along both wells, which the short channel rows also meet.
@@ -217,3 +220,110 @@ feed points now stand on crossings, and M8 and M9 are twice as dense as first bu
 drop is at the window memories in the south band, which the DP engine's logic surrounds. The
 figures of record are those of the last whole sign-off (runs/signoff_six.rst). They rest on the
 specification's memory power, so they are estimates.
+
+Compact derivative
+------------------
+
+``einbeck_lzp_compact`` lays out the base's netlist in a core of 273.726 x 218.970 um inside a die
+of 278.046 x 223.290 um, as derived in the specification (Compact outline). ``make compact`` builds
+it with the base's scripts and the setting ``OUTLINE=compact``, which selects the outline, the
+channel width, the window row, the grid and the clock changes described here. Everything not
+named in this section is as in the base.
+
+.. image:: images/compact_placement.png
+   :width: 600
+
+Strips, aisle and histograms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strips stand as in the base, two mirrored groups of five flush with the north edge, facing in
+pairs across channels and standing back to back between pairs. The channels are 7.1 um wide.
+They hold no rows, as in the base, and carry the strips' pins and the wires along them. The aisle
+between the choice strips is 37.71 um wide. Both histograms stand on the centre line at the aisle's
+south end, the greedy histogram lower with its pins west and the final histogram above it with its
+pins east, and each choice strip faces 14.7 um of aisle beside them. The rows beside the
+histograms are too short to keep, so the aisle's logic lies above the histograms, under the
+candidate pins, and in the band below.
+
+South band
+~~~~~~~~~~
+
+The band is 52.32 um high, enough for one macro and its margins. The six cost windows stand in
+one row of three facing pairs, each pair's pins facing across 16.2 um, and pairs back to back
+1.08 um apart. The stages E1 to E3 of a pair's two candidates sit between and above its windows,
+and the six-way minimum above the middle pair. The row stands 40 um east of the centre line, so
+that the builder keeps the band's west part, between and around its two work memories, which
+stand at the band's foot 40 um apart with their pins facing each other. The APB registers and
+synchronizers stand at the west edge, west of the work memories, beside their pins.
+
+.. image:: images/compact_units.png
+   :width: 600
+
+The register picture (``doc/images/compact_units.png``) shows where the placer put each unit. The
+band can't hold every unit that the base keeps there. The builder spills into the aisle above the
+histograms, and the cost tables fill the band's east end, east of the windows, about 110 um from
+the builder and the aisle. Timing is met with that placement (runs/compact_first.rst).
+
+Clock
+~~~~~
+
+The trunk is the base's with one repeater more. The base's pin buffer drives both branches, the
+band centre and the aisle's foot, over about 280 um of wire, and its aisle buffer input saw 176 ps
+of slew at the slow corner. In the derivative the pin buffer drives a repeater halfway to the band
+centre (``clock_trunk_band_buffer``), which drives the centre and aisle buffers. Each gate of the
+cost tables moves to the centre of its 1,260 registers before the trees are built, since the
+placer puts the tables up to 150 um from their gates, and the gated trees came 70 ps after the
+rest of the band. The derivative holds every pin of the ``clk`` and ``pclk`` trees to 100 ps of
+slew at the slow corner, which its own clock check measures (``CLOCK_SLEW_LIMIT_PS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner
+     - Limit
+     - Base
+     - Compact derivative
+   * - Insertion delay of ``clk``
+     - 350 ps
+     - 283.5 to 343.1 ps
+     - 241.6 to 296.9 ps
+   * - Skew of ``clk``
+     - 80 ps
+     - 59.6 ps
+     - 55.3 ps
+   * - Worst slew in the ``clk`` tree
+     - 100 ps (derivative)
+     - 176 ps at ``clock_trunk_aisle_buffer/A``
+     - 87.4 ps at the clock pin of candidate strip 0.0
+
+The base's figures are from runs/release_1_0.rst, the derivative's from runs/compact_first.rst.
+The margin to the insertion limit grows from 6.9 ps to 53.1 ps. The worst slew is at the clock
+pin of the outermost west strip, whose buffer stands at the aisle's north end, since the channels
+hold no rows.
+
+Power grid
+~~~~~~~~~~
+
+The derivative draws the base's power from 61% of its core. With the base's grid the flow's drop
+analysis (activity 0.2, slow corner) read 3.6% on VDD and 5.3% on VSS at the windows, against 2.6%
+and 2.9% for the base. The derivative's grid is therefore stronger in three layers, and the same
+analysis reads 2.0% and 2.1% (runs/compact_first.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Base
+     - Compact derivative
+   * - M7 straps
+     - 0.544 um, a pair every 10.8 um
+     - 1.088 um, a pair every 10.8 um
+   * - M8 and M9 straps
+     - 1.6 um, a pair every 12.5 um
+     - 2.0 um (the layers' widest), a pair every 6.25 um
+   * - M5 straps over each memory
+     - 0.12 um, a pair every 1.08 um
+     - 0.216 um, a pair every 1.08 um
+
+The feed points are written for the derivative's grid into ``flow/power_sources_compact.toml``, 30
+for VDD and 20 for VSS, on the same 50 um pitch for each rail as the base's.

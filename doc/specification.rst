@@ -812,3 +812,57 @@ that height rounded to the site grid of 0.054 um gives 349.326 um.
 
 The layout keeps this outline for every later netlist and reports the utilization that the
 netlist gives (45.99% at the freeze).
+
+Compact outline
+---------------
+
+``einbeck_lzp_compact`` is the base in a smaller outline. It carries the base's function and the
+frozen netlist of the base (``NUM_CAND`` = 6, 20 macros), with the same constraints, pins, edges
+and layers, and it is held to every limit of the base except the die area and the starting
+utilization, which follow from this derivation. ECO 1 and ECO 2 are not
+applied to it. Its die must be at most 80,300 um², a fifth under the base's, with the core at
+1.25:1 within 1%. Below that ceiling the outline is made as small as the macros allow.
+
+The strips set the north part and the widths. Each strip is 20.33 x 166.6 um. The base's channels
+of 14.2 um hold no cells, since their rows are shorter than 14 um once cut to the macro halos,
+and the router used at most 46 of a channel's 295 M5 tracks (16%) over any stretch of the strips'
+height (runs/compact_first.rst). The derivative's channels are 7.1 um, where the same wiring
+takes at most a third of the M5 tracks. A group of five strips is then 5 x 20.33 um of memory,
+two channels and two back-to-back gaps of 1.08 um, 118.01 um in all, and the two groups take
+236.02 um. The aisle between them must hold the histogram stack (8.36 um) with a channel in front
+of each choice strip, 22.56 um at least, and the 162 candidate pins on the north edge over it,
+which take 15.5 um at the closest pin spacing of two M5 tracks (0.096 um).
+
+The south band sets the height. It must hold the two work memories (16.72 x 42 um) side by side at
+its foot, with 8.1 um of margin below them for the output stages and the row halo of 2.16 um
+below the strips, 52.26 um at least. The cost windows stand in one row of facing pairs, which
+needs 43.86 um, so the work memories bind. The core height is therefore at least 166.6 um of
+strips, one M4 track and 52.26 um of band, 218.91 um, which is 811 rows of 0.270 um, 218.970 um.
+The width is 1.25 times that, 273.713 um, rounded to 5,069 sites of 0.054 um, 273.726 um. The
+aisle is then 37.71 um and the band 52.32 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um²)
+   * - Core
+     - 273.726
+     - 218.970
+     - 59,937.8
+   * - Die, with 2.16 um of pin margin on every side
+     - 278.046
+     - 223.290
+     - 62,084.9
+
+The die is 22.7% under the ceiling and 38.1% under the base's. The utilization is
+44,898.4 / 59,937.8 = 74.9% over cells and macros at the floorplan, against 46% in the base. This
+outline is the limit of the arrangement: a lower band can't hold the work memories, and at
+1.25:1 the width follows the height, so narrower channels would only widen the aisle. The larger
+outlines that were laid out on the way are in runs/compact_first.rst.
+
+The derivative draws the base's power from 61% of the base's core. With the base's grid the drop
+analysis of the flow read 5.3% at the windows, so the derivative's grid is stronger (Floorplan,
+clocking and power, Compact derivative).

@@ -203,6 +203,29 @@ foreach term [$south_net getITerms] {
   }
 }
 
+# In the compact outline the placer puts the cost tables in the band's east end, up to 150 um
+# from their gates at the aisle, and the gated trees came 70 ps after the rest of the band. Each
+# gate there moves to the centre of the registers it gates.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+  foreach net_name $gated_nets {
+    set net [$block findNet $net_name]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    set gate [[lindex [$net getITerms] [lsearch -exact [lmap term [$net getITerms] { $term isOutputSignal }] 1]] getInst]
+    lassign [nearest_site [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] [[$gate getMaster] getWidth]] site_x site_y
+    $gate setLocation $site_x $site_y
+    puts [format "clock: gate %s moved to %.1f %.1f um, the centre of its %d registers" [$gate getName] [in_microns $site_x] [in_microns $site_y] $count]
+  }
+}
+
 # trunk buffers find legal sites, then stay
 detailed_placement
 foreach inst [$block getInsts] {

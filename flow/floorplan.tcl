@@ -33,8 +33,8 @@ switch $outline {
     set core_height 279.450
   }
   compact {
-    set core_width 311.850
-    set core_height 249.480
+    set core_width 273.726
+    set core_height 218.970
   }
   default { error "floorplan: no outline named $outline" }
 }

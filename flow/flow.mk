@@ -68,7 +68,7 @@ final-eqcheck: $(BUILD)/final/$(TOP).odb
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(PLACED_STAGE)/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(PLACED_STAGE)/$(TOP).def
 
 # the placed design against the floorplan and scan targets
 layout-check: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb

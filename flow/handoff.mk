@@ -2,15 +2,20 @@
 # of its own under build/handoff; the programs come from tools/tools.mk
 
 HANDOFF_ROOT := build/handoff
-HANDOFF_REVISIONS := base eco1 eco2
+HANDOFF_REVISIONS := base eco1 eco2 compact
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 base_FINAL := $(BUILD)/final
 eco1_FINAL := build/$(TOP)_eco1/final
 eco2_FINAL := build/$(TOP)_eco2/final
+compact_FINAL := build/$(TOP)_compact/final
 HANDOFF_SCRIPTS := flow/corners.tcl flow/handoff_session.tcl $(LAYOUT_SETTINGS)
 HANDOFF_LIMITS := signoff/$(TOP).limits.toml
-HANDOFF_SOURCES := flow/power_sources.toml
+# the feed points of each outline
+base_SOURCES := flow/power_sources.toml
+eco1_SOURCES := flow/power_sources.toml
+eco2_SOURCES := flow/power_sources.toml
+compact_SOURCES := flow/power_sources_compact.toml
 # Switching for the IR drop, in transitions per clock period, on every net that no clock
 # drives. Twice the timer's default, it gives the logic more power at the slow corner (23 mW)
 # than the sustained workload draws at the typical one (14 mW in sign-off).
@@ -102,10 +107,10 @@ $$($(1)_HANDOFF)/reports/timing_%.rpt: $$(foreach corner,$$(HANDOFF_CORNERS),$$(
 
 # static IR drop of both rails at the slow corner
 $$($(1)_HANDOFF)/reports/ir_drop.rpt: $$($(1)_HANDOFF)/$$(TOP)_slow.spef $$($(1)_FINAL)/$$(TOP).odb flow/handoff_ir.tcl \
-  $$(HANDOFF_LIMITS) $$(HANDOFF_SOURCES) $$(HANDOFF_SCRIPTS)
+  $$(HANDOFF_LIMITS) $$($(1)_SOURCES) $$(HANDOFF_SCRIPTS)
 	mkdir -p $$(@D)
 	$$($(1)_ENV) CORNERS=slow HANDOFF_SPEF=$$< HANDOFF_REPORT=$$@ HANDOFF_WORK=$$($(1)_LOGS)/ir \
-	  HANDOFF_ACTIVITY=$$(HANDOFF_ACTIVITY) HANDOFF_LIMITS=$$(HANDOFF_LIMITS) HANDOFF_SOURCES=$$(HANDOFF_SOURCES) \
+	  HANDOFF_ACTIVITY=$$(HANDOFF_ACTIVITY) HANDOFF_LIMITS=$$(HANDOFF_LIMITS) HANDOFF_SOURCES=$$($(1)_SOURCES) \
 	  $$(RUN_LAYOUT) flow/handoff_ir.tcl > $$($(1)_LOGS)/ir.log 2>&1 \
 	  || { tail -20 $$($(1)_LOGS)/ir.log; rm -f $$@; exit 1; }
 	grep -h "^handoff" $$($(1)_LOGS)/ir.log

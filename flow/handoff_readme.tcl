@@ -37,7 +37,11 @@ proc first_values {path} {
   return $arcs
 }
 
-set producer [expr {$revision eq "base" ? "the final stage of the flow (flow/finish.tcl)" : "the ECO script (eco/$revision.tcl)"}]
+switch $revision {
+  base { set producer "the final stage of the flow (flow/finish.tcl)" }
+  compact { set producer "the final stage of the flow (flow/finish.tcl) in the compact outline (OUTLINE=compact)" }
+  default { set producer "the ECO script (eco/$revision.tcl)" }
+}
 
 # timing
 set timing_rows {}

@@ -57,12 +57,13 @@ if {[llength $window_macros] < 2} {
 }
 puts "floorplan: [llength $candidate_macros] candidate strips, [llength $choice_macros] choice strips, [llength $window_macros] windows"
 
-# keep-out margins: rows stop this far from a macro, and channels carry a partial blockage.
-# A channel is a little over 14 um, so that its rows keep their taps once cut to the sites.
+# Keep-out margins: rows stop this far from a macro, and channels carry a partial blockage.
 # Rows that ran up to a memory's side left their M1 and M2 rails 5 nm from its obstructions.
+# The base's channels of 14.2 um lose their rows to the halos all the same, and the router used
+# at most 16% of their M5 tracks, so the compact outline narrows them.
 set row_halo_x 1.08
 set row_halo_y 1.08
-set channel_width 14.2
+set channel_width [dict get {base 14.2 compact 7.1} $outline]
 set back_gap 1.08
 set channel_density 30
 
@@ -173,33 +174,49 @@ foreach bank {0 1} {
   }
 }
 
-# Cost windows in columns of three in the base and of two in the compact outline, whose
-# south band is too low for three. The first two columns stand about the centre line with
-# their pins facing the six-way minimum between them, the west column taking the odd one. A
-# third column stands east of them, pins west across a channel, where the stages of its
-# windows sit. At 24 um between the first two columns the minimum's wiring shorted on M6 at
-# the windows' pins.
-set minimum_width 30.0
+# Cost windows. In the base they stand in two columns of three about the centre line, pins
+# facing the six-way minimum between them, the west column taking the odd one. At 24 um between
+# the columns the minimum's wiring shorted on M6 at the windows' pins. The compact outline's
+# south band is too low for a column, so there the windows stand in one row of facing pairs,
+# back to back between pairs, each pair's stages between its two windows and the minimum above
+# the middle pair. The gap in a pair keeps rows of 14 um after the halos and the snap to the
+# tracks. The row stands east of the centre line, to leave the builder its width and the APB
+# registers rows west of the work memories.
 set stack_gap 2.16
 set band_margin 8.1
 lassign [macro_size [lindex $window_macros 0]] window_width window_height
-set window_rows [dict get {base 3 compact 2} $outline]
-set left_column [expr {$centre_x - $minimum_width / 2 - $window_width}]
-set right_column [expr {$centre_x + $minimum_width / 2}]
-set outer_column [expr {$right_column + $window_width + $channel_width}]
-if {[llength $window_macros] > 3 * $window_rows} {
-  error "floorplan: [llength $window_macros] windows don't fit three columns of $window_rows"
-}
-set i 0
-foreach name $window_macros {
-  set row [expr {$i % $window_rows}]
-  set y [expr {$core_bottom + $band_margin + ($window_rows - 1 - $row) * ($window_height + $stack_gap)}]
-  switch [expr {$i / $window_rows}] {
-    0 { place_at $name $left_column $y MY }
-    1 { place_at $name $right_column $y R0 }
-    2 { place_at $name $outer_column $y R0 }
+if {$outline eq "base"} {
+  set minimum_width 30.0
+  set window_rows 3
+  set left_column [expr {$centre_x - $minimum_width / 2 - $window_width}]
+  set right_column [expr {$centre_x + $minimum_width / 2}]
+  set i 0
+  foreach name $window_macros {
+    set row [expr {$i % $window_rows}]
+    set y [expr {$core_bottom + $band_margin + ($window_rows - 1 - $row) * ($window_height + $stack_gap)}]
+    if {$i < $window_rows} {
+      place_at $name $left_column $y MY
+    } else {
+      place_at $name $right_column $y R0
+    }
+    incr i
   }
-  incr i
+} else {
+  set window_rows 1
+  set pair_gap 16.4
+  set row_shift 42.5
+  set pair_width [expr {2 * $window_width + $pair_gap}]
+  set pairs [expr {([llength $window_macros] + 1) / 2}]
+  set row_width [expr {$pairs * $pair_width + ($pairs - 1) * $back_gap}]
+  set left_column [expr {$centre_x + $row_shift - $row_width / 2}]
+  set right_column [expr {$left_column + $row_width - $window_width}]
+  set x $left_column
+  set y [expr {$core_bottom + $band_margin}]
+  foreach {west east} $window_macros {
+    place_at $west $x $y MY
+    if {$east ne ""} { place_at $east [expr {$x + $window_width + $pair_gap}] $y R0 }
+    set x [expr {$x + $pair_width + $back_gap}]
+  }
 }
 set windows_top [expr {$core_bottom + $band_margin + $window_rows * $window_height + ($window_rows - 1) * $stack_gap}]
 
@@ -226,7 +243,9 @@ place_at [lindex $work_macros 0] $work_east_x [expr {$core_bottom + $band_margin
 place_at [lindex $work_macros 1] $work_x [expr {$core_bottom + $band_margin}] MY
 
 # every macro of the band outside the aisle stays clear of the strips' rows
-foreach name [concat $work_macros [lrange $window_macros [expr {2 * $window_rows}] end]] {
+set band_macros $work_macros
+if {$window_rows == 1} { set band_macros [concat $band_macros $window_macros] }
+foreach name $band_macros {
   set top [lindex [strip_box $name] 3]
   if {$top > $strip_bottom - 2 * $row_halo_y} {
     error [format "floorplan: %s reaches %.2f um, under the strips at %.2f um" $name $top $strip_bottom]

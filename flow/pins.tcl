@@ -23,7 +23,7 @@ set west_pins [ports_matching {rst_n pclk presetn psel penable pwrite paddr[*] p
 
 set_io_pin_constraint -pin_names $candidate_pins -region [format "top:%.2f-%.2f" $aisle_left $aisle_right]
 set_io_pin_constraint -pin_names $length_pins -region [format "bottom:%.2f-%.2f" [expr {$work_x - 10.0}] $centre_x]
-set_io_pin_constraint -pin_names $token_pins -region [format "bottom:%.2f-%.2f" $centre_x [expr {$right_column + $window_width + $unit_width + 10.0}]]
+set_io_pin_constraint -pin_names $token_pins -region [format "bottom:%.2f-%.2f" $centre_x [expr {min($core_right, $right_column + $window_width + $unit_width + 10.0)}]]
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" [expr {$core_bottom + 12.0}] $band_top]
 set_io_pin_constraint -pin_names clk -region [format "left:%.2f-%.2f" $core_bottom [expr {$core_bottom + 6.0}]]
 

@@ -12,11 +12,28 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-# M8 and M9 straps every 12.5 um a rail, twice as dense as first built, so that the window
-# memories in the south band stay within the drop budget
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
+# M8 and M9 straps every 12.5 um a rail in the base, twice as dense as first built, so that the
+# window memories in the south band stay within the drop budget. The compact outline draws the
+# same power from 61% of the core, which left 5% of drop at the windows with the base's grid,
+# so its M7 straps are twice as wide, its M8 and M9 straps twice as dense and as wide as the
+# layers allow, and each memory's M5 straps nearly twice as wide.
+switch $outline {
+  base {
+    set m7_strap {0.544 4.856}
+    set upper_strap {1.6 4.65 12.5}
+    set macro_strap {0.12 0.42}
+  }
+  compact {
+    set m7_strap {1.088 4.312}
+    set upper_strap {2.0 1.125 6.25}
+    set macro_strap {0.216 0.324}
+  }
+}
+lassign $m7_strap m7_width m7_spacing
+lassign $upper_strap upper_width upper_spacing upper_pitch
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,7 +47,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # to the core's M6 straps. The core's M5 alone crossed an 8.36 um wide register file only once
 # or twice a rail, and the worst drop of the design sat on the window memories.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+lassign $macro_strap macro_width macro_spacing
+add_pdn_stripe -grid macros -layer M5 -width $macro_width -spacing $macro_spacing -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -46,12 +46,13 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 	$(STREAM) $(BUILD)/final/$(TOP).def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) --cells $(KIT_GDS) --empty 'fake*'
 
-# the tree at the slow corner and its slews at both, on a stage's database with its SPEF
+# the tree at the slow corner and its slews at both corners, in both modes, on a stage's database
+# with its SPEF; the shift mode's logs carry its name
 clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).odb
-	for corner in slow fast; do \
-	  CHECK_DESIGN=$< CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$$corner CHECK_MAX_SLEW_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	for corner in slow fast; do for mode in func shift; do \
+	  log=$(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$([ $$mode = func ] || echo shift_)$$corner.log; \
+	  CHECK_DESIGN=$< CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner CHECK_MAX_SLEW_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	  CHECK_SPEF=$(wildcard $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).spef) \
-	  $(RUN_LAYOUT) scripts/clock_check.tcl > $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log 2>&1 \
-	  || { grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log; exit 1; }; \
-	done
-	grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_slow.log $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_fast.log
+	  $(RUN_LAYOUT) scripts/clock_check.tcl > $$log 2>&1 || { grep -h "^clock check" $$log; exit 1; }; \
+	done; done
+	grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_*.log

@@ -33,17 +33,20 @@ set core_height [expr {$core_top - $core_bottom}]
 set centre_x [expr {($core_left + $core_right) / 2}]
 
 # outline: 1.25:1, and the utilization of cells and macros at the floorplan (taps aside)
-# within 2 points of the specification's, 46% for the base and 57.7% for the compact
-# derivative; the derivative's choice strips face a histogram across the aisle
+# within 2 points of the specification's, 46% for the base and 74.9% for the compact
+# derivative, whose channels are 7.1 um and whose choice strips face the histograms across
+# the aisle
 set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "base"}]
 switch $outline {
   base {
     set planned_utilization 46.0
     set aisle_room 30.0
+    set channel 14.0
   }
   compact {
-    set planned_utilization 57.7
-    set aisle_room 14.0
+    set planned_utilization 74.9
+    set aisle_room 7.0
+    set channel 7.0
   }
   default { error "layout check: no outline named $outline" }
 }
@@ -109,7 +112,6 @@ proc neighbour {entry east} {
   return $nearest
 }
 
-set channel 14.0
 set strips [lsearch -all -inline -index 1 $macros fakeram7_2048x39]
 set windows [lsearch -all -inline -glob -index 0 $macros *u_dp*window*]
 
@@ -158,10 +160,21 @@ foreach side {west east} {
   if {![string match *u_choice* [lindex $inner 0]]} { fault "the innermost strip of the $side group is [lindex $inner 0], not a choice strip" }
 }
 
+# windows: in the base, two columns facing the six-way minimum between them; in the compact
+# outline, facing pairs
 foreach entry $windows {
   lassign $entry name master pins_east x0 y0 x1 y1
-  set west_column [expr {$x1 <= $centre_x}]
-  if {$west_column != $pins_east} { fault "window $name does not face the six-way minimum" }
+  if {$outline eq "base"} {
+    set west_column [expr {$x1 <= $centre_x}]
+    if {$west_column != $pins_east} { fault "window $name does not face the six-way minimum" }
+  } else {
+    set partner [neighbour $entry $pins_east]
+    if {$partner eq "" || ![string match *u_dp*window* [lindex $partner 0]] || [lindex $partner 2] == $pins_east} {
+      fault "window $name does not face another window"
+    } elseif {[clearance $entry $pins_east] < 14.0} {
+      fault [format "window %s faces its pair across %.2f um" $name [clearance $entry $pins_east]]
+    }
+  }
 }
 foreach entry $macros {
   lassign $entry name master pins_east

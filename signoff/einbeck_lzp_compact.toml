@@ -6,10 +6,10 @@ synth = "build/einbeck_lzp_compact/synth/einbeck_lzp.v"
 def = "build/einbeck_lzp_compact/final/einbeck_lzp.def"
 gds = "build/einbeck_lzp_compact/final/einbeck_lzp.gds"
 
-# outline of the derivative, 316.170 x 253.800 um (specification, Compact outline)
+# outline of the derivative, 278.046 x 223.290 um (specification, Compact outline)
 [[goal]]
 figure = "die_area_um2"
-max = 80244
+max = 62085
 
 # the CTRL word that the base carries, and the APB inputs that it leaves unread
 [[crossing]]
