@@ -13,7 +13,7 @@ include tools/sim.mk
 -include flow/handoff.mk
 -include tests/formal/formal.mk
 
-.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean compact compact-signoff
+.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean compact compact-signoff power-tables
 
 # continuous integration: sources, bench and mutants, then the flow through global placement
 test: ci
@@ -68,6 +68,18 @@ compact:
 
 compact-signoff:
 	$(MAKE) $(COMPACT) signoff-base
+
+# power of each instance in the drop analysis of the last sign-off runs of the base and the
+# compact derivative
+power-tables:
+	{ printf 'Power by instance\n=================\n\n'; \
+	  printf 'Written by make power-tables (scripts/instance_power.py) from the last whole sign-off of the\n'; \
+	  printf 'base and of the compact derivative in build/signoff/. Each macro draws its own Liberty power at\n'; \
+	  printf 'the workload activity plus the power that the limits add to it (power.macro_mw). Figures are\n'; \
+	  printf 'estimates, since the memories have typical-only views.\n\n'; \
+	  printf 'Base\n----\n\n'; python3 scripts/instance_power.py build/signoff/$(TOP) || exit 1; \
+	  printf '\nCompact derivative\n------------------\n\n'; python3 scripts/instance_power.py build/signoff/$(TOP)_compact || exit 1; \
+	} > doc/instance_power.rst.new && mv doc/instance_power.rst.new doc/instance_power.rst
 
 clean:
 	rm -rf $(BUILD)

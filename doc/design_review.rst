@@ -9,6 +9,12 @@ named by their ``+test`` argument, and assertions by their message. Every bench 
 RTL with ``NUM_CAND`` = 6. The sign-off checks named below ran in the whole sign-off of the base
 (runs/signoff_six.rst), and the scan shift simulation in ``make signoff``.
 
+Findings 32 to 44 come from two reviews of the compact derivative's floorplan, clock and power
+plans, each by a reviewer who had only the requirements and the documents. The first reviewed the
+first outline (80,244 um²) after its first route, the second the final outline (62,085 um²) after
+its trial routes and before its sign-off. The runs that cover them are in runs/compact_first.rst
+and in ``make compact-signoff``.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 9 34 23
@@ -310,3 +316,80 @@ span 77.3 um of the 84.6 um aisle.
      - Measured on the six-candidate layout: insertion 283.5 to 343.1 ps, drop 2.14% (15.0 mV),
        greedy selection +194.0 ps after placement.
      - the project's clock check; sign-off ``ir``; ``make place`` (units.txt)
+   * - 32. On the first compact outline the base's 224 mA flows through 80% of the base's core
+       and 30 VDD feed points instead of 42. Scaling the base's drops by current per feed point
+       gives 19.5 to 21.7 mV on VDD (2.78% to 3.10%), and the plan gave no figure.
+     - major
+     - Measured: the first outline's sign-off read 2.68%. The final outline is denser still, and
+       with the base's grid the flow's analysis read 5.27% on VSS. Its grid is stronger: M7 straps
+       twice as wide, M8 and M9 2.0 um every 6.25 um, and each memory's M5 straps 0.216 um.
+     - sign-off ``ir`` in ``make compact-signoff``; the grid table in runs/compact_first.rst
+   * - 33. The first outline's die (316.170 x 253.800 um) is 0.042 and 0.024 um over multiples of
+       0.048 um, not 0.030 and 0.042 as the base's, so the base's origin table would put a
+       mirrored instance's pins 0.012 to 0.030 um off the tracks.
+     - major
+     - The final die (278.046 x 223.290 um) is 0.030 and 0.042 um over, as the base's, so the
+       base's table holds. The integration notes give it for the derivative.
+     - the scratch top of ``make handoff-compact`` (``flow/handoff_top_check.tcl``), which routes
+       into an MY and an R0 instance of the derivative's abstract
+   * - 34. The plan kept the base's north pin spacing of 0.48 um, so the 162 candidate pins need
+       77.28 um against 43.43 um of aisle.
+     - minor
+     - The pin placer packs them at two M5 tracks (0.096 um) at least, over the aisle. The
+       specification counts the pin row (15.5 um) in the aisle's width, and the integration notes
+       give the derivative's spans.
+     - the layout check (``392 ports by edge``: candidate pins between the choice strips)
+   * - 35. The die ceiling forces the utilization far over the requirements' 46% (57.7% for the
+       first outline), while the specification said every limit of the base was kept.
+     - minor
+     - The specification names the die area and the starting utilization as the derivative's
+       exceptions. The floorplan check holds the final outline to 74.9% within 2 points.
+     - the layout check of the floorplan in CI (``make test``)
+   * - 36. The worst clock slew of the first outline, 97.0 ps at the clock pin of candidate strip
+       0.0, is 3 ps under the 100 ps limit and rests on the memories' typical-only pin load.
+     - minor
+     - The final outline's narrower groups bring the outer strips' pins closer to their buffers:
+       86.7 ps at the slow corner. The figure is marked as an estimate in the integration notes.
+     - the clock check of ``make compact-signoff``
+   * - 37. The final outline's aisle is 37.71 um. The base's north pin spacing of 0.48 um fits
+       71 of the 162 candidate pins.
+     - major
+     - As finding 34: the pins stand at 0.096 um spacing at least, within the aisle.
+     - the layout check (ports by edge)
+   * - 38. The token pins' span runs to 50 um east of the east window, 1.44 um past the die's east
+       edge.
+     - minor
+     - The span is clamped at the core's east edge (``flow/pins.tcl``). The base's span ends far
+       inside the core, so its pins are unchanged.
+     - the layout check (ports by edge); the base's final DEF checksum (runs/release_1_1.rst)
+   * - 39. Work memory 1 stood 13.1 um from the west edge, so the rows west of it were too short
+       to keep, and the APB registers, planned beside their pins, had no rows there.
+     - minor
+     - The window row stands 42.5 um east of the centre line, so work memory 1 stands at 15.5 um
+       and 14.4 um of rows are kept. The APB registers are placed at the west edge.
+     - the layout check (APB box at 46.7% density); ``doc/images/compact_units.png``
+   * - 40. The 16.2 um gaps between paired windows keep no rows once the halos and the snap to the
+       tracks are taken, so E1 to E3 have no room between the windows.
+     - minor
+     - The pair gap is 16.4 um, which keeps rows of 14.2 um.
+     - ``doc/images/compact_units.png`` (the DP engine's registers between the windows)
+   * - 41. The base's density limit of 60% around the minimum and the APB registers would crowd
+       the other cells to 88% of the rows that remain.
+     - minor
+     - No fix. The limit is a padding of those cells, not a blockage over a region, so it takes
+       only the room of the padded cells, and the placed design meets timing with it.
+     - the layout check (minimum's box 9.9%, APB 46.7%); setup +136.2 ps (runs/compact_first.rst)
+   * - 42. Utilization is not named as an exception of the derivative.
+     - minor
+     - As finding 35.
+     - the layout check of the floorplan
+   * - 43. The 100 ps clock-slew limit was read at the slow corner only, in the functional mode,
+       and no ``pclk`` figure was given.
+     - minor
+     - The clock check reads every pin of both trees at both corners in both modes, and the
+       integration notes give the ``pclk`` figures.
+     - the clock check of ``make compact-signoff`` (four logs)
+   * - 44. The die is 62,084.9 um², not 62,085.9 um² as first written.
+     - minor
+     - Corrected in the specification.
+     - sign-off ``goals`` (``die_area_um2``)

@@ -210,8 +210,12 @@ IR budget
 ~~~~~~~~~
 
 Static IR drop is analysed at the typical corner (0.7 V) with the workload's power, and each net
-may drop 3%, that is 21 mV. The 20 macros draw 80 mW, 6 mW for each ``fakeram7_2048x39`` and 2 mW
-for each smaller macro, or 114 mA, and the standard cells draw the rest of the workload's power.
+may drop 3%, that is 21 mV. The requirements give the macros 6 mW for each ``fakeram7_2048x39``
+and 2 mW for each smaller macro, 80 mW for the 20. The sign-off adds these to each macro's own
+Liberty power at the workload's activity, 63.1 mW for the 20, nearly all of it the energy of
+their clock pins, which run every cycle. The macros therefore draw 143.1 mW (204 mA) of the
+workload's 156.9 mW, and the standard cells the rest. ``doc/instance_power.rst`` gives each
+instance's share.
 
 The sign-off analysis takes 0.4 ohm/sq for M8 and M9, and it joins a stretch of M9 strap only to
 the M8 crossing above it. A feed point between two crossings therefore reaches the grid through
@@ -249,12 +253,14 @@ South band
 ~~~~~~~~~~
 
 The band is 52.32 um high, enough for one macro and its margins. The six cost windows stand in
-one row of three facing pairs, each pair's pins facing across 16.2 um, and pairs back to back
+one row of three facing pairs, each pair's pins facing across 16.4 um, and pairs back to back
 1.08 um apart. The stages E1 to E3 of a pair's two candidates sit between and above its windows,
-and the six-way minimum above the middle pair. The row stands 40 um east of the centre line, so
+and the six-way minimum above the middle pair. The row stands 42.5 um east of the centre line, so
 that the builder keeps the band's west part, between and around its two work memories, which
 stand at the band's foot 40 um apart with their pins facing each other. The APB registers and
-synchronizers stand at the west edge, west of the work memories, beside their pins.
+synchronizers stand on 14.4 um of rows at the west edge, west of the work memories and beside
+their pins. The gap in a pair and the rows at the west edge are the least that keep rows of 14 um
+once cut to the halos and the tracks.
 
 .. image:: images/compact_units.png
    :width: 600
@@ -286,20 +292,21 @@ slew at the slow corner, which its own clock check measures (``CLOCK_SLEW_LIMIT_
    * - Insertion delay of ``clk``
      - 350 ps
      - 283.5 to 343.1 ps
-     - 241.6 to 296.9 ps
+     - 258.6 to 314.4 ps
    * - Skew of ``clk``
      - 80 ps
      - 59.6 ps
-     - 55.3 ps
+     - 55.9 ps
    * - Worst slew in the ``clk`` tree
      - 100 ps (derivative)
      - 176 ps at ``clock_trunk_aisle_buffer/A``
-     - 87.4 ps at the clock pin of candidate strip 0.0
+     - 86.7 ps at the clock pin of candidate strip 1.0
 
 The base's figures are from runs/release_1_0.rst, the derivative's from runs/compact_first.rst.
-The margin to the insertion limit grows from 6.9 ps to 53.1 ps. The worst slew is at the clock
-pin of the outermost west strip, whose buffer stands at the aisle's north end, since the channels
-hold no rows.
+The margin to the insertion limit grows from 6.9 ps to 35.6 ps. The worst slew is at the clock
+pin of the outermost east strip, whose buffer stands at the aisle's north end, since the channels
+hold no rows. It rests on the memories' typical-only pin load, so it is an estimate. The ``pclk``
+tree's worst slew is 20.7 ps. The check reads both trees at both corners in both modes.
 
 Power grid
 ~~~~~~~~~~
@@ -307,7 +314,7 @@ Power grid
 The derivative draws the base's power from 61% of its core. With the base's grid the flow's drop
 analysis (activity 0.2, slow corner) read 3.6% on VDD and 5.3% on VSS at the windows, against 2.6%
 and 2.9% for the base. The derivative's grid is therefore stronger in three layers, and the same
-analysis reads 2.0% and 2.1% (runs/compact_first.rst).
+analysis reads 2.17% and 2.25% (runs/compact_first.rst).
 
 .. list-table::
    :header-rows: 1

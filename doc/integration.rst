@@ -4,7 +4,8 @@ Integration
 The chip carries 16 instances of ``einbeck_lzp``, one in each compression engine. Each is the same
 hard block, an ASAP7 layout with 20 SRAM macros that takes positions from the engine's match
 search engine on its north edge and sends tokens and code lengths to the bit packer from its
-south edge. The block is handed over in three revisions, the base, ECO 1 and ECO 2. The ECO
+south edge. The block is handed over in three revisions, the base, ECO 1 and ECO 2, and as a
+compact derivative of the base in a smaller outline (Compact derivative, below). The ECO
 revisions keep the ports, pins, pin order, outline, clock tree and placement of the base, which
 their sign-off configurations (``signoff/einbeck_lzp_eco1.toml``, ``signoff/einbeck_lzp_eco2.toml``)
 hold frozen, so one floorplan slot serves all three. They differ in a few cells, which change the
@@ -250,7 +251,10 @@ handshake inside the block, so the top need not relate them. Both modes use 30 p
      - sign-off ``clocks``, runs/signoff_six.rst
 
 The latest sink is the final histogram's write clock, 6.9 ps under the limit. The project's clock
-check measures insertion and skew at the slow corner alone, and ``pclk`` is not measured.
+check measures the insertion and skew of ``clk`` at the slow corner. At both corners it reads the
+slew at every pin of the ``clk`` and ``pclk`` trees. The base's SDC sets no
+clock-slew limit, so for the base those slews are reported and judged by the sign-off's
+``clocks`` check alone, and the check passes at the fast corner once both trees are traced.
 
 The neighbouring engine blocks are built to the same insertion limit of 350 ps from the pin. The
 top balances the ``clk`` pin of each instance with the clock pins of the blocks that exchange data
@@ -584,6 +588,11 @@ supply stripes. The drop analysis feeds the grid at ideal points, 42 for VDD and
 M8 straps (``flow/power_sources.toml``). The chip's bumps or top grid must reach the block at these
 points or closer, and a different feed needs the block's drop analysed again with it.
 
+The memories draw 143.1 mW of the 156.9 mW: the requirements' 80 mW, which the sign-off adds to
+each memory, and 63.1 mW of their own Liberty power at the workload's activity, nearly all of it
+the energy of their clock pins. ``doc/instance_power.rst`` lists the power of each instance that
+the drop analysis takes, for the base and the compact derivative.
+
 The drop of the top, from the bump to the block's feed points, adds to the block's own. The block
 used 2.22% of VDD and 2.17% of VSS. If the chip holds the whole path from bump to cell to 3%, the
 top's drop to the feed points of each instance must stay within 0.78% (5.5 mV) on VDD and 0.83%
@@ -690,18 +699,113 @@ Sign-off figures by revision
 The figures are from the release's ``make signoff`` on a clean checkout of commit 13e66d1
 (runs/release_1_0.rst), and the E2 to E3 slack from the flow's extraction (runs/eco_six.rst). ECO 2's E2 and E3 are those of ECO 1, since ECO 2 adds nothing there.
 
+Compact derivative
+------------------
+
+``einbeck_lzp_compact`` is the base's netlist in a smaller outline, built by ``make compact`` and
+signed off by ``make compact-signoff`` with ``signoff/einbeck_lzp_compact.toml``. It carries the
+base's function: neither ECO is applied, so it has the base's tie rule, CTRL bit 0 alone and
+REVISION 0. Its ports, clocks, port budgets, resets, registers and scan chains are the base's, and
+the figures above hold for it except where this section gives its own. ``make handoff-compact``
+writes its views to ``build/handoff/compact/``, the same views as the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die, the block's boundary
+     - 278.046 x 223.290 um, 62,084.9 um², 38.1% under the base's
+   * - Core
+     - 273.726 x 218.970 um, 2.16 um inside the die on every side, 1.25:1
+   * - 16 instances
+     - 0.993 mm², against 1.606 mm² for the base
+   * - Utilization at the floorplan
+     - 74.91%
+   * - Supply pins
+     - ``VDD`` and ``VSS``, M9 straps 2.0 um wide, one pair every 6.25 um (43 a net on M9, and
+       34 VDD and 35 VSS straps on M8 in the abstract)
+
+The pins keep the base's edges and layers. Their spans, in die coordinates from the final layout,
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge and layer
+     - Span (um)
+   * - Candidates in
+     - 162
+     - north, M5
+     - x 122.172 to 142.620, over the aisle
+   * - Code lengths out
+     - 66
+     - south, M5
+     - x 7.356 to 20.028
+   * - Tokens out
+     - 34
+     - south, M5
+     - x 146.940 to 152.316
+   * - APB, core reset, scan
+     - 127
+     - west, M4
+     - y 14.172 to 52.476
+   * - Core clock
+     - 1
+     - west, M4
+     - y 8.124
+
+Pins on one edge stand at least 0.096 um apart, as in the base. The die's width and height are
+0.030 um and 0.042 um over multiples of 0.048 um, as the base's are, so the origin table under
+Pins holds for the derivative too, and the hand-off's scratch top routes into an MY and an R0
+instance of it with 0 violations (``build/handoff/compact/logs/top_check.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Compact derivative
+     - From
+   * - ``clk`` insertion from the pin, slow corner
+     - 350 ps
+     - 258.6 to 314.4 ps
+     - clock check
+   * - ``clk`` skew, slow corner
+     - 80 ps
+     - 55.9 ps
+     - clock check
+   * - Worst slew in the ``clk`` and ``pclk`` trees, slow corner (estimate)
+     - 100 ps (derivative)
+     - 86.7 ps, 20.7 ps
+     - clock check
+   * - Mean ``clk`` arrival at the registers, slow corner
+     -
+     - 270.1 ps over 8,615 registers
+     - ``build/handoff/compact/logs/sdc_func.log``
+@@SIGNOFF_ROWS@@
+
+The derivative's grid is stronger than the base's (``doc/floorplan.rst``, Compact derivative).
+Its drop analysis feeds 30 VDD and 20 VSS points (``flow/power_sources_compact.toml``), on the same
+50 um pitch for each rail as the base's, so each point carries more current. @@IR_SHARE@@
+
 Open items
 ----------
 
 * The memories have typical-only timing views, derated by 10% in both modes. Every timing figure
   that runs through a memory, and the Liberty views, are estimates.
-* Power and static drop rest on the memory power that the specification assumes (6 mW for each
-  ``fakeram7_2048x39`` and 2 mW for each smaller macro, 80 mW for the 20), so both are estimates.
+* Power and static drop rest on the memory power that the requirements give (6 mW for each
+  ``fakeram7_2048x39`` and 2 mW for each smaller macro, 80 mW for the 20), which the sign-off adds
+  to the memories' own Liberty power from typical-only views (63.1 mW), so both are estimates.
+  ``doc/instance_power.rst`` gives the power of each instance that the drop rests on.
 * The feed of the grid is modelled as ideal points on a 50 um pitch for each rail, which chip
   integration must confirm.
 * DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them (runs/signoff_six.rst).
 * The GDS holds empty cells for the memories.
-* ``clk`` insertion and skew at the fast corner, and the ``pclk`` tree, are not measured.
+* ``clk`` insertion and skew at the fast corner, and the insertion and skew of ``pclk``, are not
+  measured.
 * The sign-off's ``rtl`` check leaves 16 registers (``u_huff.u_merge.fetch_tag_q``) to random
   cycles; ``make final-eqcheck``, ``make eco1-eqcheck`` and ``make eco2-eqcheck`` prove them.
 * The hand-off's own IR report (``build/handoff/<revision>/reports/ir_drop.rpt``) assumes more

@@ -1,0 +1,188 @@
+Compact derivative: outlines and first sign-off
+===============================================
+
+The compact derivative (``make compact``, ``OUTLINE=compact``) lays out the base's frozen netlist
+in a smaller outline. Two outlines were laid out in full and two more were judged at global route
+on the way. All runs used 8 threads. Figures are the flow's own (``reports/summary.txt``, the
+router's log and ``make clock-check``) unless a line names the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (core, um)
+     - Die (um²)
+     - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow
+     - Router violations
+     - Drop, flow (VDD, VSS)
+   * - 311.850 x 249.480, channels 14.2 um, windows in three columns of two (commit 6d3f193)
+     - 80,243.9
+     - GDS, sign-off PASS
+     - +170.6
+     - +17.6
+     - 0
+     - 0
+     - 3.32%, 3.76%
+   * - 283.500 x 226.800, channels 7.1 um, windows in one row
+     - 66,521.1
+     - detailed route
+     - +140.7
+     - +17.9
+     - 0
+     - 0
+     - not run
+   * - 273.726 x 218.970, as above, base grid
+     - 62,084.9
+     - detailed route
+     - +107.9
+     - +20.8
+     - 0
+     - 0
+     - 3.63%, 5.27%
+   * - 273.726 x 218.970, stronger grid, gates at their registers (commit 290e39d)
+     - 62,084.9
+     - GDS
+     - +136.2
+     - +17.0
+     - 0
+     - 0
+     - 2.17%, 2.25%
+
+Setup is at the slow corner and hold at the fast corner after routing. The drop is that of the
+hand-off's analysis (``flow/handoff_ir.tcl``: slow corner, 0.63 V, activity 0.2 on every net that
+no clock drives), which read 2.63% and 2.92% on the base, whose sign-off figures are 2.22% and
+2.17%.
+
+First outline
+-------------
+
+The first outline kept the base's channels and strips and put the windows in three columns of two
+under an 82.8 um band. It placed at +196.8 ps with ideal clocks, routed at the first attempt with
+no overflow and no router violations, and ``make compact-signoff SIGNOFF_ARGS=--record`` gave::
+
+    SIGNOFF PASS einbeck_lzp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +185.8 ps, hold +14.5 ps, static drop 2.68% (18.8 mV) and 156.7 mW. The clock check on
+its final layout read 260.8 to 326.9 ps of insertion, 66.1 ps of skew and 97.0 ps of slew at the
+clock pin of candidate strip 0.0. The own checks that ran after that sign-off did not check this
+outline: the working tree's scripts had changed meanwhile, and make rebuilt the layout in the next
+outline before the checks, so their figures are not counted here. The run's lines in
+``runs/signoff.csv`` were dropped.
+
+``flow/channel_use.py`` counted the M5 and M7 tracks that carry signal wire in each channel between
+facing strips. On the first outline's routed layout the busiest stretch of any channel used 46 of
+295 M5 tracks (16%) and at most 9 M7 tracks::
+
+    channel 22.49-36.65 um (14.16 um), M5 21 of 294 tracks (7%), M7 2 of 221 tracks (1%)
+    channel 78.43-92.62 um (14.18 um), M5 24 of 295 tracks (8%), M7 6 of 221 tracks (3%)
+    channel 223.54-237.72 um (14.18 um), M5 35 of 295 tracks (12%), M7 9 of 221 tracks (4%)
+    channel 279.46-293.68 um (14.22 um), M5 19 of 296 tracks (6%), M7 5 of 222 tracks (2%)
+
+These lines count the middle half of the strips' height. Over the south fifth, where the read
+data leave, the most was 46 tracks. The channels' rows are removed as too short, so the channels
+carry only wire, and 7.1 um keeps that wire within a third of the M5 tracks.
+
+Smaller outlines
+----------------
+
+With 7.1 um channels the groups narrow by 14.2 um, but the 82.8 um band then sets the height. The
+windows were therefore put in one row of facing pairs, and the band was cut to what the work
+memories need. At 283.500 x 226.800 um (a 60.15 um band) the design placed at +174.4 ps and
+routed with no overflow and +133.0 ps at global route. At 273.726 x 218.970 um (a 52.32 um band,
+the least that holds the work memories) it routed with no overflow and +101.9 ps at global route,
++107.9 ps after detailed routing. Both were built with the outline's size set in
+``flow/floorplan.tcl`` and the rest as in commit 290e39d, except that the grid was the base's and
+the cost-table gates were not moved.
+
+This is the limit of the arrangement. The height is the strips' 166.6 um plus the band, and a lower
+band can't hold the work memories. At 1.25:1 the width follows the height, so narrower channels
+would only widen the aisle.
+
+Power grid
+----------
+
+On the smallest outline with the base's grid, the hand-off's analysis read 3.63% on VDD and 5.27%
+on VSS, worst at the windows. The grid was rebuilt in a scratch session on that routed layout,
+with one change at a time, and analysed the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - base
+     - 3.63%
+     - 5.27%
+   * - M7 straps 1.088 um
+     - 3.21%
+     - 4.52%
+   * - M8 and M9 every 6.25 um
+     - 3.41%
+     - 4.44%
+   * - M6 straps 0.576 um
+     - 3.19%
+     - 4.89%
+   * - M7 1.088 um, M8 and M9 2.0 um every 6.25 um
+     - 2.84%
+     - 3.30%
+   * - as above, memory M5 straps 0.216 um (chosen)
+     - 2.54%
+     - 3.03%
+   * - as above, M6 0.576 um
+     - 2.32%
+     - 2.84%
+   * - as above, core M5 0.216 um
+     - 2.24%
+     - 2.81%
+
+M8 and M9 can't be wider than 2.0 um. The chosen grid leaves M6, the second busiest signal layer,
+as in the base. On the final layout it reads 2.17% and 2.25%, below the base's 2.63% and 2.92%
+in the same analysis.
+
+Clock
+-----
+
+The first build of the smallest outline with the stronger grid failed the clock check::
+
+    clock check: insertion 243.5 to 343.4 ps, skew 99.9 ps
+    clock check FAULT: skew 99.9 ps over 80.0 ps, u_huff.u_work1.u_macro/clk to u_cost.g_bank\[1\].lit_table\[25\]\[3\]$_DFFE_PP_/CLK
+
+The placer had put both cost tables in the band's east end, centred at (252, 28) um, while their
+clock gates stood in the aisle at (146, 130) um. The gated trees came at 337 to 343 ps, against
+267 to 277 ps for the rest of the band. ``flow/cts.tcl`` now moves each gate of the compact outline
+to the centre of its 1,260 registers before the trees are built. The insertion fell to 241.6 to
+296.9 ps and the skew to 55.3 ps, and setup stayed at +146.1 ps.
+
+Review fixes
+------------
+
+The second design review (findings 37 to 44 in ``doc/design_review.rst``) found the rows
+west of work memory 1 and between the paired windows too short to keep. The window row moved from
+40 um to 42.5 um east of the centre line, which leaves 14.4 um of rows at the west edge for the APB
+registers, and the gap in each pair grew from 16.2 um to 16.4 um. The token pins' span is clamped
+at the core's east edge. The final build gave:
+
+.. code-block:: text
+
+    route: 0 overflowing gcells after global routing
+    route: global routes, slow corner, setup 121.8 ps (total 0.0), hold 48.4 ps
+    route: 0 violations left by the router after call 1
+    slow_setup_wns_ps 136.2
+    fast_hold_wns_ps 17.0
+    cells 65783
+    cell_area_um2 8755.9
+    clock check: insertion 258.6 to 314.4 ps, skew 55.9 ps
+    clock check: clk, 9441 pins in the tree, worst slew 86.7 ps at u_cand.g_bank\[1\].g_macro\[0\].u_sram.u_macro/clk
+
+The channels now use 12% to 25% of their M5 tracks (at most 37 of 148). The placed layout check
+reads 75.5% utilization and the minimum's and the APB registers' boxes at 9.9% and 46.7%.
+
+Not checked here
+----------------
+
+The two trial outlines were judged at global and detailed route only and were not signed off. The
+drop figures above are the flow's analysis, not the sign-off's, and rest on the specification's
+memory power and typical-only memory views, so they are estimates.

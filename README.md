@@ -67,6 +67,27 @@ Figures fixed by the base and kept by both ECOs: 50,512 standard cells after syn
 planned, corrected to the measured count), 45.99% utilization at the floorplan, 1.25:1 core of
 349.326 x 279.450 um, SLVT share 1.1% after routing.
 
+## Compact derivative and release 1.1
+
+`einbeck_lzp_compact` is the base in a smaller outline: the frozen netlist of 8ce33a9 with the
+base's constraints, pins, edges and layers, in a die of 278.046 x 223.290 um (62,084.9 um2,
+38.1% under the base's). It carries the base's function; ECO 1 and ECO 2 are not applied to it.
+`make compact` builds it in `build/einbeck_lzp_compact/` with `OUTLINE=compact`, and `make
+compact-signoff` signs it off with `signoff/einbeck_lzp_compact.toml` and runs the own checks.
+The specification derives the outline (Compact outline): the channels are cut to 7.1 um from
+their measured track use, the six windows stand in one row of facing pairs, and the south band
+is as low as the builder's work memories allow, which is the limit of this arrangement. The grid
+is stronger than the base's, and the clock trunk has one repeater more
+(`doc/floorplan.rst`, Compact derivative; `runs/compact_first.rst`).
+
+![Placed compact derivative](doc/images/compact_placement.png)
+
+@@RELEASE11@@
+
+| Target | Required | Compact derivative | From |
+|---|---|---|---|
+@@COMPACT_ROWS@@
+
 ## ECO revisions
 
 Each ECO is a patch to a copy of the sources (`eco/eco1.patch`, `eco/eco2.patch`, RTL and bench)
