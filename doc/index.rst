@@ -10,3 +10,4 @@ with 20 SRAM macros at 800 MHz.
 * `Floorplan, clocking and power <floorplan.rst>`_
 * `Integration <integration.rst>`_
 * `Design review <design_review.rst>`_
+* `Power by instance <instance_power.rst>`_

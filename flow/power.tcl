@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 # M8 and M9 straps every 12.5 um a rail in the base, twice as dense as first built, so that the
 # window memories in the south band stay within the drop budget. The compact outline draws the
 # same power from 61% of the core, which left 5% of drop at the windows with the base's grid,
-# so its M7 straps are twice as wide, its M8 and M9 straps twice as dense and as wide as the
-# layers allow, and each memory's M5 straps nearly twice as wide.
+# so its M7, M8 and M9 straps are as wide as the layers allow (0.64 um on M7, where a strap of
+# 1.088 um broke the width rule), and M8 and M9 are twice as dense. Memory straps of 0.216 um
+# left the router violations at the windows' pins, so they stay as in the base.
 switch $outline {
   base {
     set m7_strap {0.544 4.856}
@@ -24,9 +25,9 @@ switch $outline {
     set macro_strap {0.12 0.42}
   }
   compact {
-    set m7_strap {1.088 4.312}
+    set m7_strap {0.64 4.76}
     set upper_strap {2.0 1.125 6.25}
-    set macro_strap {0.216 0.324}
+    set macro_strap {0.12 0.42}
   }
 }
 lassign $m7_strap m7_width m7_spacing

@@ -45,6 +45,10 @@ and the own checks::
     eco2  scan shift: PASS, 17 chains, 8722 flops, 1169 shifts
     eco2  reset x check: PASS
 
+The clock check measures insertion and skew at the slow corner only. At the fast corner it reads
+the slews of the ``clk`` and ``pclk`` trees, which the base's SDC doesn't limit, so its pass there
+means that both trees were traced and read (``doc/integration.rst``, Clocks).
+
 make ended with exit 0 (``/usr/bin/time -v``: 4:27:38 elapsed, 26,382,548 kB maximum resident).
 
 Every figure of the three reports equals that of the earlier run of 13e66d1 below, except the

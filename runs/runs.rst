@@ -203,3 +203,35 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,747.6 base, 8,761.0 ECO 1, 8,767.6 ECO 2
+   * - compact derivative, first outline 80,243.9 um² at 6d3f193 (``compact_first.rst``)
+     - GDS; SIGNOFF PASS, 28 checks
+     - +185.8 sign-off, +170.6 flow
+     - 0
+     - +14.5 fast
+     - 0
+     - 0
+     - 8,704.7
+   * - compact trial, 66,521.1 um² (``compact_first.rst``)
+     - detailed route
+     - +140.7
+     - 0
+     - +17.9 fast
+     - 0
+     - 0
+     - 8,693.3
+   * - compact trial, 62,084.9 um², base grid (``compact_first.rst``)
+     - detailed route
+     - +107.9
+     - 0
+     - +20.8 fast
+     - 0
+     - 0
+     - 8,754.1
+   * - compact derivative, 62,084.9 um², stronger grid and gates moved, at 290e39d (``compact_first.rst``)
+     - GDS
+     - +136.2 flow
+     - 0
+     - +17.0 fast
+     - 0
+     - 0
+     - 8,755.9

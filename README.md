@@ -63,6 +63,10 @@ otherwise.
 | Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100%, 95% | sign-off `mutants` |
 | Scan shift and four-state reset check | pass | pass, 8,711 flops | pass, 8,718 flops | pass, 8,722 flops | own checks |
 
+The sign-off proves some mutants equivalent within a time limit, so the mutant counts can move
+between runs of the same commit, by a mutant that one run catches or proves and another leaves
+alive.
+
 Figures fixed by the base and kept by both ECOs: 50,512 standard cells after synthesis (47,000
 planned, corrected to the measured count), 45.99% utilization at the floorplan, 1.25:1 core of
 349.326 x 279.450 um, SLVT share 1.1% after routing.
