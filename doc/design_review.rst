@@ -322,7 +322,7 @@ span 77.3 um of the 84.6 um aisle.
      - major
      - Measured: the first outline's sign-off read 2.68%. The final outline is denser still, and
        with the base's grid the flow's analysis read 5.27% on VSS. Its grid is stronger: M7 straps
-       twice as wide, M8 and M9 2.0 um every 6.25 um, and each memory's M5 straps 0.216 um.
+       of 0.64 um and M8 and M9 straps of 2.0 um every 6.25 um, the widest that the kit allows.
      - sign-off ``ir`` in ``make compact-signoff``; the grid table in runs/compact_first.rst
    * - 33. The first outline's die (316.170 x 253.800 um) is 0.042 and 0.024 um over multiples of
        0.048 um, not 0.030 and 0.042 as the base's, so the base's origin table would put a
@@ -349,7 +349,7 @@ span 77.3 um of the 84.6 um aisle.
        0.0, is 3 ps under the 100 ps limit and rests on the memories' typical-only pin load.
      - minor
      - The final outline's narrower groups bring the outer strips' pins closer to their buffers:
-       86.7 ps at the slow corner. The figure is marked as an estimate in the integration notes.
+       86.9 ps at the slow corner. The figure is marked as an estimate in the integration notes.
      - the clock check of ``make compact-signoff``
    * - 37. The final outline's aisle is 37.71 um. The base's north pin spacing of 0.48 um fits
        71 of the 162 candidate pins.

@@ -292,29 +292,30 @@ slew at the slow corner, which its own clock check measures (``CLOCK_SLEW_LIMIT_
    * - Insertion delay of ``clk``
      - 350 ps
      - 283.5 to 343.1 ps
-     - 258.6 to 314.4 ps
+     - 249.0 to 315.2 ps
    * - Skew of ``clk``
      - 80 ps
      - 59.6 ps
-     - 55.9 ps
+     - 66.3 ps
    * - Worst slew in the ``clk`` tree
      - 100 ps (derivative)
      - 176 ps at ``clock_trunk_aisle_buffer/A``
-     - 86.7 ps at the clock pin of candidate strip 1.0
+     - 86.9 ps at the clock pin of candidate strip 0.0
 
 The base's figures are from runs/release_1_0.rst, the derivative's from runs/compact_first.rst.
-The margin to the insertion limit grows from 6.9 ps to 35.6 ps. The worst slew is at the clock
-pin of the outermost east strip, whose buffer stands at the aisle's north end, since the channels
+The margin to the insertion limit grows from 6.9 ps to 34.8 ps. The worst slew is at the clock
+pin of the outermost west strip, whose buffer stands at the aisle's north end, since the channels
 hold no rows. It rests on the memories' typical-only pin load, so it is an estimate. The ``pclk``
-tree's worst slew is 20.7 ps. The check reads both trees at both corners in both modes.
+tree's worst slew is 23.4 ps. The check reads both trees at both corners in both modes.
 
 Power grid
 ~~~~~~~~~~
 
 The derivative draws the base's power from 61% of its core. With the base's grid the flow's drop
 analysis (activity 0.2, slow corner) read 3.6% on VDD and 5.3% on VSS at the windows, against 2.6%
-and 2.9% for the base. The derivative's grid is therefore stronger in three layers, and the same
-analysis reads 2.17% and 2.25% (runs/compact_first.rst).
+and 2.9% for the base. The derivative's M7, M8 and M9 straps are therefore as wide as the kit's
+rules allow, and M8 and M9 are twice as dense. The same analysis then reads 2.24% and 2.65%
+(runs/compact_first.rst).
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +325,14 @@ analysis reads 2.17% and 2.25% (runs/compact_first.rst).
      - Compact derivative
    * - M7 straps
      - 0.544 um, a pair every 10.8 um
-     - 1.088 um, a pair every 10.8 um
+     - 0.64 um (the layer's widest), a pair every 10.8 um
    * - M8 and M9 straps
      - 1.6 um, a pair every 12.5 um
      - 2.0 um (the layers' widest), a pair every 6.25 um
-   * - M5 straps over each memory
-     - 0.12 um, a pair every 1.08 um
-     - 0.216 um, a pair every 1.08 um
+
+Wider M7 straps and wider straps over the memories read lower still in the flow's analysis, but
+M7 straps of 1.088 um broke the kit's width rule, and memory straps of 0.216 um left the router
+violations at the windows' pins.
 
 The feed points are written for the derivative's grid into ``flow/power_sources_compact.toml``, 30
 for VDD and 20 for VSS, on the same 50 um pitch for each rail as the base's.

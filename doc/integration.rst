@@ -771,19 +771,19 @@ instance of it with 0 violations (``build/handoff/compact/logs/top_check.log``).
      - From
    * - ``clk`` insertion from the pin, slow corner
      - 350 ps
-     - 258.6 to 314.4 ps
+     - 249.0 to 315.2 ps
      - clock check
    * - ``clk`` skew, slow corner
      - 80 ps
-     - 55.9 ps
+     - 66.3 ps
      - clock check
    * - Worst slew in the ``clk`` and ``pclk`` trees, slow corner (estimate)
      - 100 ps (derivative)
-     - 86.7 ps, 20.7 ps
+     - 86.9 ps, 23.4 ps
      - clock check
    * - Mean ``clk`` arrival at the registers, slow corner
      -
-     - 270.1 ps over 8,615 registers
+     - 265.3 ps over 8,615 registers
      - ``build/handoff/compact/logs/sdc_func.log``
 @@SIGNOFF_ROWS@@
 

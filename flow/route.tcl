@@ -22,6 +22,17 @@ repair_timing -setup
 repair_timing -hold -hold_margin 25
 # hold buffers on long wires broke the slew limit (495 ps against 320 at the slow corner)
 repair_design
+
+# The SDC holds scan_en and scan_mode constant, so repair leaves the slew of their trees alone,
+# which the sign-off still judges. In the compact outline scan_en's tree reached 470 ps at the
+# slow corner, so there the constants are lifted for one more repair, with a margin for the
+# change from global routes to extracted wires.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion

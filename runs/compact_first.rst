@@ -41,14 +41,22 @@ router's log and ``make clock-check``) unless a line names the sign-off.
      - 0
      - 0
      - 3.63%, 5.27%
-   * - 273.726 x 218.970, stronger grid, gates at their registers (commit 290e39d)
+   * - 273.726 x 218.970, M7 straps 1.088 um, gates at their registers (commit 290e39d)
      - 62,084.9
-     - GDS
+     - GDS, sign-off FAIL (``drc``)
      - +136.2
      - +17.0
      - 0
      - 0
      - 2.17%, 2.25%
+   * - 273.726 x 218.970, M7 straps 0.64 um, memory straps as the base (commit 6ac2155)
+     - 62,084.9
+     - GDS, sign-off below
+     - +130.7
+     - +10.8
+     - 0
+     - 0
+     - 2.24%, 2.65%
 
 Setup is at the slow corner and hold at the fast corner after routing. The drop is that of the
 hand-off's analysis (``flow/handoff_ir.tcl``: slow corner, 0.63 V, activity 0.2 on every net that
@@ -128,7 +136,7 @@ with one change at a time, and analysed the same way.
    * - M7 1.088 um, M8 and M9 2.0 um every 6.25 um
      - 2.84%
      - 3.30%
-   * - as above, memory M5 straps 0.216 um (chosen)
+   * - as above, memory M5 straps 0.216 um (first chosen)
      - 2.54%
      - 3.03%
    * - as above, M6 0.576 um
@@ -138,9 +146,10 @@ with one change at a time, and analysed the same way.
      - 2.24%
      - 2.81%
 
-M8 and M9 can't be wider than 2.0 um. The chosen grid leaves M6, the second busiest signal layer,
-as in the base. On the final layout it reads 2.17% and 2.25%, below the base's 2.63% and 2.92%
-in the same analysis.
+M8 and M9 can't be wider than 2.0 um. The grid first chosen left M6, the second busiest signal
+layer, as in the base, and read 2.17% and 2.25% on the layout of commit 290e39d. Its M7 straps
+broke the kit's width rule, and its memory straps cost the router, as the sign-off below shows, so
+the final grid has M7 straps of 0.64 um and the base's memory straps.
 
 Clock
 -----
@@ -179,6 +188,34 @@ at the core's east edge. The final build gave:
 
 The channels now use 12% to 25% of their M5 tracks (at most 37 of 148). The placed layout check
 reads 75.5% utilization and the minimum's and the APB registers' boxes at 9.9% and 46.7%.
+
+The final layout, with the grid of the next section, changed the placement a little: setup
++130.7 ps, hold +10.8 ps at the fast corner, 65,942 cells of 8,752.0 um², insertion 249.0 to
+315.2 ps, skew 66.3 ps, worst slew 86.9 ps (``clk``, at candidate strip 0.0) and 23.4 ps
+(``pclk``), and the channels use 11% to 23% of their M5 tracks (at most 34 of 146).
+
+Sign-off of the smallest outline
+--------------------------------
+
+``make compact-signoff SIGNOFF_ARGS=--record`` on the layout of commit 290e39d failed one check::
+
+    FAIL  drc          3 of 4 items passed, 2061 s
+            fail rule/M7.W.2: 50 of 'Max. horizontal width of M7 : 640nm' at (106.76, 112.38) in einbeck_lzp, ...
+    SIGNOFF FAIL einbeck_lzp_compact (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The M7 straps of 1.088 um break the kit's widest M7 of 0.64 um. Every other check passed, with
+setup +150.2 ps, hold +12.4 ps and a drop of 1.99% on VDD and 1.63% on VSS, and the own checks
+passed. Its lines in ``runs/signoff.csv`` were dropped.
+
+The straps were cut to 0.64 um. That changed the placement, whose routability estimate sees the
+M7 straps, and the router then left 34 violations after its third call, all on M4 at the windows'
+pins (spacing, end of line and shorts at x = 139.07, 173.2 and 189.8 um, the pin edges of windows
+0, 2 and 3). M7 straps of 0.544 um, as in the base, left 16, and M7 straps of 0.544 um every
+5.4 um left 11, at the same pins. The memories' own M5 straps of 0.216 um, which stand 0.3 um from
+the pin edge, were the common cause: with the base's 0.12 um straps the layout routed clean after
+the router's third call (4, 4, 0 violations), with the M7 straps at 0.64 um. With M6 straps of
+0.576 um added, 32 violations were left. The flow's drop analysis reads 2.24% and 2.65% on the
+clean layout, which was built at 6 and at 8 threads with the same figures.
 
 Not checked here
 ----------------
