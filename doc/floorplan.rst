@@ -292,18 +292,19 @@ slew at the slow corner, which its own clock check measures (``CLOCK_SLEW_LIMIT_
    * - Insertion delay of ``clk``
      - 350 ps
      - 283.5 to 343.1 ps
-     - 249.0 to 315.2 ps
+     - 248.3 to 315.9 ps
    * - Skew of ``clk``
      - 80 ps
      - 59.6 ps
-     - 66.3 ps
+     - 67.7 ps
    * - Worst slew in the ``clk`` tree
      - 100 ps (derivative)
      - 176 ps at ``clock_trunk_aisle_buffer/A``
      - 86.9 ps at the clock pin of candidate strip 0.0
 
-The base's figures are from runs/release_1_0.rst, the derivative's from runs/compact_first.rst.
-The margin to the insertion limit grows from 6.9 ps to 34.8 ps. The worst slew is at the clock
+The base's figures are from runs/release_1_0.rst, the derivative's from the release 1.1 run
+(runs/release_1_1.rst).
+The margin to the insertion limit grows from 6.9 ps to 34.1 ps. The worst slew is at the clock
 pin of the outermost west strip, whose buffer stands at the aisle's north end, since the channels
 hold no rows. It rests on the memories' typical-only pin load, so it is an estimate. The ``pclk``
 tree's worst slew is 23.4 ps. The check reads both trees at both corners in both modes.

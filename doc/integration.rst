@@ -771,11 +771,11 @@ instance of it with 0 violations (``build/handoff/compact/logs/top_check.log``).
      - From
    * - ``clk`` insertion from the pin, slow corner
      - 350 ps
-     - 249.0 to 315.2 ps
+     - 248.3 to 315.9 ps
      - clock check
    * - ``clk`` skew, slow corner
      - 80 ps
-     - 66.3 ps
+     - 67.7 ps
      - clock check
    * - Worst slew in the ``clk`` and ``pclk`` trees, slow corner (estimate)
      - 100 ps (derivative)
@@ -783,13 +783,42 @@ instance of it with 0 violations (``build/handoff/compact/logs/top_check.log``).
      - clock check
    * - Mean ``clk`` arrival at the registers, slow corner
      -
-     - 265.3 ps over 8,615 registers
+     - 265.0 ps over 8,615 registers
      - ``build/handoff/compact/logs/sdc_func.log``
-@@SIGNOFF_ROWS@@
+   * - Setup slack, ``func``, slow corner
+     - 0 or better
+     - +134.6 ps
+     - sign-off ``slack``
+   * - Hold slack, ``func``, fast corner
+     - 0 or better
+     - +4.1 ps
+     - sign-off ``slack``
+   * - Setup slack, ``shift``, slow corner
+     - 0 or better
+     - +187.5 ps
+     - sign-off ``slack``
+   * - Power on the workload, typical corner (estimate)
+     -
+     - 156.9 mW, 224 mA
+     - sign-off ``power``
+   * - Block's own drop, VDD and VSS (estimate)
+     - 3% a rail
+     - 1.75% (12.3 mV), 1.90% (13.3 mV)
+     - sign-off ``ir``
+
+The figures are from the release 1.1 run, ``make compact-signoff`` on a clean checkout of commit
+208e3cb (runs/release_1_1.rst), and the mean arrival from ``make handoff-compact`` on that layout.
+The hold slack is thin. Flat timing of a top that holds the block has read hold 4 to 6 ps worse
+than the block alone on this kit, so a top that times the derivative flat must check hold at its
+boundary registers.
 
 The derivative's grid is stronger than the base's (``doc/floorplan.rst``, Compact derivative).
 Its drop analysis feeds 30 VDD and 20 VSS points (``flow/power_sources_compact.toml``), on the same
-50 um pitch for each rail as the base's, so each point carries more current. @@IR_SHARE@@
+50 um pitch for each rail as the base's, so each point carries more current. The block used 1.75%
+of VDD and 1.90% of VSS, so if the chip holds the path from bump to cell to 3%, the top's drop to
+the feed points of each instance may be 1.25% (8.7 mV) on VDD and 1.10% (7.7 mV) on VSS, carrying
+224 mA for each instance. ``doc/instance_power.rst`` lists the power of each of its instances that
+this drop rests on.
 
 Open items
 ----------
@@ -809,8 +838,18 @@ Open items
 * The sign-off's ``rtl`` check leaves 16 registers (``u_huff.u_merge.fetch_tag_q``) to random
   cycles; ``make final-eqcheck``, ``make eco1-eqcheck`` and ``make eco2-eqcheck`` prove them.
 * The hand-off's own IR report (``build/handoff/<revision>/reports/ir_drop.rpt``) assumes more
-  switching than the workload and reads 2.63% on VDD and 2.92% on VSS for every revision. The
-  sign-off's figures in the table are the ones signed off.
+  switching than the workload and reads 2.63% on VDD and 2.92% on VSS for the base and the ECO
+  revisions, and 2.24% and 2.65% for the compact derivative. The sign-off's figures in the tables
+  are the ones signed off.
 * The hand-off timing reports read the SDC with one reference register for both corners, so their
   fast-corner hold (+7.7 to +8.4 ps) is a little below the sign-off's, which picks the reference
   at each corner.
+* The compact derivative's hold slack at the fast corner is +4.1 ps, against +11.4 ps for the
+  base. The layout fills 75% of its core, and the builder spills into the aisle above the
+  histograms, so a change to it has little room. Its DRC ran on 129 of the die's 644 windows.
+* The compact derivative's clock-slew limit of 100 ps is its own, read by the clock check with the
+  memories' typical-only pin loads, so the worst figure (86.9 ps) is an estimate.
+* The sign-off's ``rtl`` check leaves the same 16 registers to random cycles on the compact
+  derivative. ``make compact-signoff`` does not run the full proof, and ``make
+  BUILD=build/einbeck_lzp_compact OUTLINE=compact final-eqcheck`` on the release 1.1 layout gave
+  EQUIVALENT.

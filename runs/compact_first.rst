@@ -51,12 +51,20 @@ router's log and ``make clock-check``) unless a line names the sign-off.
      - 2.17%, 2.25%
    * - 273.726 x 218.970, M7 straps 0.64 um, memory straps as the base (commit 6ac2155)
      - 62,084.9
-     - GDS, sign-off below
+     - GDS, sign-off FAIL (``electrical``)
      - +130.7
      - +10.8
      - 0
      - 0
      - 2.24%, 2.65%
+   * - as above, scan-enable tree repaired (commit 208e3cb)
+     - 62,084.9
+     - GDS, release 1.1 (runs/release_1_1.rst)
+     - +133.8
+     - +5.7
+     - 0
+     - 0
+     - not run
 
 Setup is at the slow corner and hold at the fast corner after routing. The drop is that of the
 hand-off's analysis (``flow/handoff_ir.tcl``: slow corner, 0.63 V, activity 0.2 on every net that
@@ -216,6 +224,30 @@ the pin edge, were the common cause: with the base's 0.12 um straps the layout r
 the router's third call (4, 4, 0 violations), with the M7 straps at 0.64 um. With M6 straps of
 0.576 um added, 32 violations were left. The flow's drop analysis reads 2.24% and 2.65% on the
 clean layout, which was built at 6 and at 8 threads with the same figures.
+
+The sign-off of commit 6ac2155 then failed one check::
+
+    FAIL  electrical   9 of 13 items passed, 425 s
+            fail slew/func/SS: 46 pins over; worst rebuffer300/A 0.4706 ns (at most 0.32), rebuffer4275/A 0.4705 ns (at most 0.32)
+    SIGNOFF FAIL einbeck_lzp_compact (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same pins over in the shift mode, and 6 of them at the typical corner. Every other check passed: DRC with the 0.64 um M7 straps, setup +135.6 ps,
+hold +10.7 ps, and a drop of 1.76% on VDD and 1.90% on VSS. The own checks passed. The pins over
+the limit are the inputs of the inverters that the placement's repair put on ``scan_en``. The
+flow's SDC holds ``scan_en`` and ``scan_mode`` constant by case analysis, so the timer gives the
+tree no slew (0 ps at the driving inverter's output, 120 ps at its loads), and no repair after
+placement touched it. In the compact outline one ``INVx1`` drives ten inverters over about 100 um
+of wire (36 fF). ``flow/route.tcl`` now lifts the two constants in the compact outline for one
+more ``repair_design -slew_margin 20`` on the global routes, and reads the SDC again. The layout
+then routed clean at the first call, and ``signoff run --only slack,electrical`` passed::
+
+    PASS  electrical   13 of 13 items passed, 296 s
+    PASS  slack        36 of 36 items passed, 297 s
+
+with setup +134.6 ps and hold +4.1 ps. The hold margin fell from 10.7 ps. The worst hold path runs
+inside the builder (``u_huff.word_data_q[29]`` to ``u_huff.u_leaves_ll.table_q[50][6]``, 50.8 ps
+of clock skew between them). A further hold repair after the slew repair left the router 19
+violations after its third call, so it was not kept.
 
 Not checked here
 ----------------

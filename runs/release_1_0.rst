@@ -1,5 +1,5 @@
 Release 1.0: sign-off of the base and both ECO revisions
-=======================================================
+========================================================
 
 One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 23466e1 with an empty
 ``build/``. It rebuilt the base from synthesis to GDS and signed it off with the own checks, then

@@ -228,10 +228,26 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 8,754.1
    * - compact derivative, 62,084.9 um², stronger grid and gates moved, at 290e39d (``compact_first.rst``)
-     - GDS
-     - +136.2 flow
+     - GDS; SIGNOFF FAIL, ``drc`` (M7 width)
+     - +150.2 sign-off, +136.2 flow
      - 0
-     - +17.0 fast
+     - +12.4 fast
      - 0
      - 0
      - 8,755.9
+   * - compact derivative, M7 straps 0.64 um, at 6ac2155 (``compact_first.rst``)
+     - GDS; SIGNOFF FAIL, ``electrical`` (scan-enable slew)
+     - +135.6 sign-off, +130.7 flow
+     - 0
+     - +10.7 fast
+     - 0
+     - 0
+     - 8,752.0
+   * - compact derivative, scan-enable tree repaired, at 208e3cb (``compact_first.rst``)
+     - GDS; ``slack`` and ``electrical`` pass
+     - +134.6 sign-off, +133.8 flow
+     - 0
+     - +4.1 fast
+     - 0
+     - 0
+     - 8,752.3

@@ -20,20 +20,20 @@ einbeck_lzp_compact,bench_block_cycles,2290
 einbeck_lzp_compact,bench_hold_block_cycles,2512
 einbeck_lzp_compact,bench_latency_block_cycles,2294
 einbeck_lzp_compact,bench_tokens_ahead,619
-einbeck_lzp_compact,cell_area_um2,8751.95
+einbeck_lzp_compact,cell_area_um2,8752.32
 einbeck_lzp_compact,core_area_um2,59937.8
 einbeck_lzp_compact,core_aspect,1.25006
 einbeck_lzp_compact,die_area_um2,62084.9
 einbeck_lzp_compact,excepted_endpoints,1770
 einbeck_lzp_compact,exceptions,16
-einbeck_lzp_compact,hold_slack_ns,0.010723
+einbeck_lzp_compact,hold_slack_ns,0.004116
 einbeck_lzp_compact,max_delays_ns,1.25
 einbeck_lzp_compact,period_ns,1.25
-einbeck_lzp_compact,power_mw,156.891
-einbeck_lzp_compact,setup_slack_ns,0.135552
+einbeck_lzp_compact,power_mw,156.887
+einbeck_lzp_compact,setup_slack_ns,0.134641
 einbeck_lzp_compact,synth_cells,50512
 einbeck_lzp_compact,timed_endpoints,38474
-einbeck_lzp_compact,wire_length_um,556511
+einbeck_lzp_compact,wire_length_um,556385
 einbeck_lzp_eco1,bench_block_cycles,2290
 einbeck_lzp_eco1,bench_hold_block_cycles,2512
 einbeck_lzp_eco1,bench_latency_block_cycles,2294

@@ -7,7 +7,8 @@ as tokens, followed by the block's final Huffman code lengths. The costs come fr
 pass over the same block. The design is one flat ASAP7 block, `einbeck_lzp`, at 800 MHz at the
 slow corner, with the sizing parameter `NUM_CAND` at 6 and 20 SRAM macros. It is handed over in
 three revisions: the base, ECO 1 (the longest match wins an exact cost tie) and ECO 2 (CTRL bit 1,
-FAR3_DROP, drops length-3 matches farther than 4,096).
+FAR3_DROP, drops length-3 matches farther than 4,096). A compact derivative of the base lays out
+the same netlist in 62% of the base's die (release 1.1, below).
 
 ![Placed design](doc/images/placement.png)
 
@@ -86,11 +87,38 @@ is stronger than the base's, and the clock trunk has one repeater more
 
 ![Placed compact derivative](doc/images/compact_placement.png)
 
-@@RELEASE11@@
+Release 1.1 is commit 208e3cb. One `make compact-signoff SIGNOFF_ARGS=--record` on a clean
+checkout of it built the derivative to GDS and gave SIGNOFF PASS with 27 checks, and every own
+check passed, in 34 min (`runs/release_1_1.rst`). Release 1.0's levels still build as released:
+at 208e3cb the base's, ECO 1's and ECO 2's final DEF files equal those of the release 1.0 run byte
+for byte, and their GDS files compare identical.
+
+Open on the derivative: the hold slack is thin (+4.1 ps at the fast corner), the layout fills 75%
+of its core with the builder spilling into the aisle, the DRC ran on 129 of its 644 windows, and
+power, drop and the clock slews rest on typical-only memory views (`doc/integration.rst`, Open
+items). Figures are from the release 1.1 run unless the last column says otherwise.
 
 | Target | Required | Compact derivative | From |
 |---|---|---|---|
-@@COMPACT_ROWS@@
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run` |
+| Die area | 80,300 um2 at most | 62,084.9 um2 (278.046 x 223.290 um) | sign-off `goals` |
+| Core width over height | 1.2375 to 1.2625 | 1.2501 | sign-off `goals` |
+| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | sign-off `goals` |
+| Setup slack, slow corner, routed and extracted | 0 or better | +134.6 ps | sign-off `slack` |
+| Hold slack, fast corner | 0 or better | +4.1 ps | sign-off `slack` |
+| Shift-mode setup slack, slow corner | 0 or better | +187.5 ps | sign-off `slack` |
+| Clock insertion from the pin, slow corner | 350 ps at most | 248.3 to 315.9 ps (34.1 ps of margin, base 6.9) | clock check |
+| Clock skew, slow corner | 80 ps at most | 67.7 ps | clock check |
+| Slew at every clock-tree pin, slow corner (estimate) | 100 ps at most | 86.9 ps (`clk`), 23.4 ps (`pclk`) | clock check |
+| Clock-pin slew, typical corner | 60 ps at most | 27.0 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS (estimate) | 3% a rail | 1.75%, 1.90% | sign-off `ir` |
+| Power on the workload (estimate) | | 156.9 mW | sign-off `power` |
+| Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Equivalence of the final netlist to the RTL | proved | `rtl` pass, EQUIVALENT | sign-off `rtl`; `final-eqcheck` with `OUTLINE=compact` |
+| Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | sign-off `mutants` |
+| Scan shift, four-state reset, layout check | pass | pass, 8,711 flops; pass; pass | own checks |
+| Utilization at the floorplan | | 74.91% (base 45.99%) | layout check |
 
 ## ECO revisions
 
@@ -134,10 +162,10 @@ later netlist. The sign-off configurations hold the die area as a goal on `die_a
 | `tests/` | unit benches, the model's self-test, directed cases, the macro model test, the scan shift and four-state reset benches, formal proofs |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout scripts, floorplan through GDS, and the hand-off views |
-| `scripts/` | the layout check, the clock check and the scan chain tracer |
+| `scripts/` | the layout check, the clock check, the scan chain tracer and the per-instance power table |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | the ECO patches and the scripts that make them on the routed databases |
-| `signoff/` | the sign-off configurations of the base and both ECOs, and the limits of the specification |
+| `signoff/` | the sign-off configurations of the base, both ECOs and the compact derivative, and the limits of the specification |
 | `doc/` | the specification, interface, floorplan, microarchitecture, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -147,21 +175,28 @@ later netlist. The sign-off configurations hold the die area as a goal on `die_a
 the macro model test, the reference model's self-test, `signoff run signoff/einbeck_lzp.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks,
 the equivalence check of that netlist against the RTL, the early sign-off on the placed design,
-and the layout check. It takes about 10 to 15 minutes.
+and the layout check, and then the compact derivative's flow through global placement with its
+checks, early sign-off and layout check. It took 18 minutes on a clean checkout with a sign-off
+running beside it.
 
-`make signoff` signs off the base and both ECO revisions in turn. For each it builds the layout
+`make compact` builds the compact derivative to GDS in `build/einbeck_lzp_compact/`, and `make
+compact-signoff` signs it off and runs its own checks (clock check with the 100 ps slew limit,
+scan shift, four-state reset, layout check). `make signoff` signs off the base and both ECO
+revisions in turn. For each it builds the layout
 to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
 shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
 and for the base the layout check. It took 4 h 28 min for all three on a clean checkout, and its
 largest process held 25.2 GB, so run one at a time. `make final-eqcheck`, `make eco1-eqcheck` and
 `make eco2-eqcheck` prove each revision's final netlist equal to its RTL. `make handoff` writes
-the hand-off views of all three revisions to `build/handoff/<revision>/` (routed database, DEF,
+the hand-off views of all three revisions and of the compact derivative to
+`build/handoff/<revision>/` (routed database, DEF,
 GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at the slow and fast corners,
 timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. The
 abstract obstructs M1 to M7 and gives the M8 and M9 straps as the VDD and VSS pins; the LEF reader
 reads it back, and a scratch top routes into two instances of it (`runs/handoff_lef.rst`). Other
 targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds`,
-`make picture`, `make eco1`, `make eco2`. All build output goes to `build/`, which is best made a
+`make picture`, `make eco1`, `make eco2`, and `make power-tables`, which writes
+`doc/instance_power.rst` from the last sign-off runs. All build output goes to `build/`, which is best made a
 link to a folder outside the checkout. `make mutant91-proof` proves the sign-off's surviving
 control mutant 91 equivalent in use from the first core reset on (`runs/mutants_first.rst`).
 
