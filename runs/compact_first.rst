@@ -66,7 +66,10 @@ router's log and ``make clock-check``) unless a line names the sign-off.
      - 0
      - not run
 
-Setup is at the slow corner and hold at the fast corner after routing. The drop is that of the
+Setup is at the slow corner and hold at the fast corner after routing. Every outline was judged at
+placement (slow corner, scan flops and clock gates in, 5% derates and 30 ps of uncertainty, ideal
+clocks) and at global route before detailed routing: the final layout placed at +172.7 ps and
+global-routed with no overflow at +118.1 ps. The drop is that of the
 hand-off's analysis (``flow/handoff_ir.tcl``: slow corner, 0.63 V, activity 0.2 on every net that
 no clock drives), which read 2.63% and 2.92% on the base, whose sign-off figures are 2.22% and
 2.17%.
