@@ -846,7 +846,8 @@ Open items
   at each corner.
 * The compact derivative's hold slack at the fast corner is +4.1 ps, against +11.4 ps for the
   base. The layout fills 75% of its core, and the builder spills into the aisle above the
-  histograms, so a change to it has little room. Its DRC ran on 129 of the die's 644 windows.
+  histograms, so a change to it has little room. Its DRC ran on two samples of 129 of the die's 644 windows
+(the release run's and one drawn with ``--seed 2``), both clean.
 * The compact derivative's clock-slew limit of 100 ps is its own, read by the clock check with the
   memories' typical-only pin loads, so the worst figure (86.9 ps) is an estimate.
 * The sign-off's ``rtl`` check leaves the same 16 registers to random cycles on the compact

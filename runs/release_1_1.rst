@@ -61,6 +61,11 @@ and the rows of this run are the ones committed. make ended with exit 0 (``/usr/
      - 85%, 70%
      - 100%, 95% (control mutant 91 survives, as in the base)
 
+The sign-off's DRC samples 129 of the die's 644 windows. ``signoff run
+signoff/einbeck_lzp_compact.toml --only drc --seed 2`` on the same layout drew another sample and
+passed as well (``drc 3 of 3 items passed``), so 258 draws of windows, some of which may repeat,
+have been checked, and the rest of the die has not.
+
 ``make BUILD=build/einbeck_lzp_compact OUTLINE=compact final-eqcheck`` on that layout proved the
 final netlist equal to the RTL (EQUIVALENT), which the sign-off's ``rtl`` check leaves to random
 cycles for 16 registers. ``make handoff-compact`` wrote the derivative's views and its scratch top
