@@ -66,6 +66,12 @@ COMPACT := BUILD=build/$(TOP)_compact OUTLINE=compact SIGNOFF_CONFIG=signoff/$(T
 compact:
 	$(MAKE) $(COMPACT) gds
 
+# the compact derivative with spare islands, the base layers of the stepping that takes ECO 1
+# and ECO 2 as metal-only changes
+COMPACT_SPARES := BUILD=build/$(TOP)_compact_spares OUTLINE=compact SPARES=1 \
+  SIGNOFF_CONFIG=signoff/$(TOP)_compact_spares.toml POWER_SOURCES=flow/power_sources_compact.toml \
+  CLOCK_SLEW_LIMIT_PS=100 IMAGE_PREFIX=compact_spares_
+
 compact-signoff:
 	$(MAKE) $(COMPACT) signoff-base
 

@@ -67,3 +67,60 @@ $(1)-checks: $$($(1)_DIR)/final/$$(TOP).odb
 endef
 
 $(foreach eco,eco1 eco2,$(eval $(call eco_rules,$(eco))))
+
+# Metal-only revisions of the compact stepping. ECO 1 binds the change of eco/eco1.tcl to the
+# spare islands of the compact derivative with spares, and ECO 2 that of eco/eco2.tcl on ECO 1's
+# result (eco/eco_spares.tcl). The patched sources, their synthesis and design description are
+# the base revisions' own, since the patches are the same.
+SPARES_DIR := build/$(TOP)_compact_spares
+compact_eco1_START := $(SPARES_DIR)/final/$(TOP).odb
+compact_eco1_CHAINS := $(SPARES_DIR)/global_place/scan_chains.tsv
+compact_eco1_BINDINGS :=
+compact_eco2_START := build/$(TOP)_compact_eco1/final/$(TOP).odb
+compact_eco2_CHAINS := build/$(TOP)_compact_eco1/final/scan_chains.tsv
+compact_eco2_BINDINGS := build/$(TOP)_compact_eco1/final/reports/bindings.tsv
+
+.PHONY: compact-eco1 compact-eco2 compact-eco1-signoff compact-eco2-signoff compact-eco1-checks \
+  compact-eco2-checks compact-eco1-eqcheck compact-eco2-eqcheck
+
+# $(1) is the change's name
+define compact_eco_rules
+compact_$(1)_DIR := build/$(TOP)_compact_$(1)
+
+$$(compact_$(1)_DIR)/final/$$(TOP).odb: $$(compact_$(1)_START) eco/$(1).tcl eco/eco_spares.tcl eco/masks.py $$(ECO_SCRIPTS)
+	mkdir -p $$(compact_$(1)_DIR)/final
+	$$(LAYOUT_ENV) ECO_SPARES=1 ECO_NAME=$(1) ECO_START=$$(compact_$(1)_START) ECO_OUT=$$(compact_$(1)_DIR)/final \
+	  ECO_SYNTH_NETLIST=$$(SPARES_DIR)/synth/$$(TOP).v ECO_CHAINS_IN=$$(compact_$(1)_CHAINS) \
+	  ECO_BINDINGS_IN=$$(compact_$(1)_BINDINGS) \
+	  $$(RUN_LAYOUT) eco/$(1).tcl > $$(compact_$(1)_DIR)/final/eco.log 2>&1 || (grep "^eco:" $$(compact_$(1)_DIR)/final/eco.log; tail -5 $$(compact_$(1)_DIR)/final/eco.log; rm -f $$@; exit 1)
+	grep "^eco:" $$(compact_$(1)_DIR)/final/eco.log
+	python3 eco/masks.py $$(basename $$(compact_$(1)_START)).def $$(compact_$(1)_DIR)/final/$$(TOP).def \
+	  > $$(compact_$(1)_DIR)/final/reports/masks.txt || (rm -f $$@; exit 1)
+	cat $$(compact_$(1)_DIR)/final/reports/masks.txt
+
+$$(compact_$(1)_DIR)/final/$$(TOP).gds: $$(compact_$(1)_DIR)/final/$$(TOP).odb flow/stream_gds.py
+	$$(STREAM) $$(compact_$(1)_DIR)/final/$$(TOP).def $$@ --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $$(KIT_LEFS) --cells $$(KIT_GDS) --empty 'fake*'
+
+compact-$(1): $$(compact_$(1)_DIR)/final/$$(TOP).gds $$($(1)_DIR)/synth/$$(TOP).v
+
+compact-$(1)-signoff: compact-$(1)
+	signoff run signoff/$$(TOP)_compact_$(1).toml -j 8 $$(SIGNOFF_ARGS) 2>&1 | tee $$(compact_$(1)_DIR)/signoff.log; test $$$${PIPESTATUS[0]} -eq 0; \
+	  verdict=$$$$?; $$(MAKE) compact-$(1)-checks; checks=$$$$?; test $$$$verdict -eq 0 -a $$$$checks -eq 0
+
+# the final netlist against the patched RTL; the names of the spares that took the change's
+# registers are given to the proof from the binding report
+compact-$(1)-eqcheck: $$(compact_$(1)_DIR)/final/$$(TOP).odb $$($(1)_DIR)/synth/$$(TOP).v
+	EQUIVALENCE_BINDINGS=$$(compact_$(1)_DIR)/final/reports/bindings.tsv \
+	  $$(RUN_EQUIVALENCE) $$(compact_$(1)_DIR)/final/$$(TOP).v $$($(1)_DIR)/synth/stages:$$(SPARES_DIR)/synth/stages \
+	  $$($(1)_DIR)/src/rtl/files.f $$(compact_$(1)_DIR)/eqcheck
+
+# the compact derivative's clock check (both modes and corners, 100 ps of clock slew), scan shift
+# through every chain and the four-state reset, on the revision's final netlist
+compact-$(1)-checks: $$(compact_$(1)_DIR)/final/$$(TOP).odb
+	$$(MAKE) BUILD=$$(compact_$(1)_DIR) CLOCK_SLEW_LIMIT_PS=100 clock-check
+	$$(MAKE) scan-shift CHECK_NETLIST=$$(compact_$(1)_DIR)/final/$$(TOP).v SCAN_CHAINS=$$(compact_$(1)_DIR)/final/scan_chains.tsv CHECKS_BUILD=$$(compact_$(1)_DIR)/checks
+	$$(MAKE) reset-x-check-netlist CHECK_NETLIST=$$(compact_$(1)_DIR)/final/$$(TOP).v CHECKS_BUILD=$$(compact_$(1)_DIR)/checks
+endef
+
+$(foreach eco,eco1 eco2,$(eval $(call compact_eco_rules,$(eco))))

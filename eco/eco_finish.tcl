@@ -1,3 +1,9 @@
+# a metal-only change binds its gates to spares and routes, and places nothing
+if {$eco_spares} {
+  spare_finish
+  return
+}
+
 # new cells start at the centre of the pins they reach, then take the nearest free sites while
 # every cell of the start stays where it is
 proc pin_centre {inst placed} {
@@ -107,7 +113,7 @@ foreach inst [$block getInsts] {
   dict set present $name 1
   if {![dict exists $start_places $name]} {
     incr added
-  } elseif {[dict get $start_places $name] ne [$inst getLocation]} {
+  } elseif {[lindex [dict get $start_places $name] 0] ne [$inst getLocation]} {
     incr moved
   }
 }

@@ -7,14 +7,18 @@ set eco_out $::env(ECO_OUT)
 set eco_name $::env(ECO_NAME)
 file mkdir $eco_out/reports
 
-# where every cell of the start stands, to count what the change adds, removes and moves
+# a metal-only change binds spare cells (ECO_SPARES = 1, eco/eco_spares.tcl)
+set eco_spares [expr {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) eq "1"}]
+
+# where every cell of the start stands, to count what the change adds, removes and moves; a
+# metal-only change counts the fill too, which it keeps
 set start_places [dict create]
 foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} continue
-  dict set start_places [$inst getName] [$inst getLocation]
+  if {!$eco_spares && [string match FILLER* [[$inst getMaster] getName]]} continue
+  dict set start_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-remove_fillers
+if {!$eco_spares} { remove_fillers }
 global_route -start_incremental
 
 # new cells and nets carry the change's name, and each net whose pins change is recorded so
@@ -161,3 +165,5 @@ proc eco_port_driver {module port} {
   if {[llength $found] != 1} { error "eco: $port of $module is driven at [llength $found] pins, not one" }
   return [lindex $found 0]
 }
+
+if {$eco_spares} { source [file join [file dirname [info script]] eco_spares.tcl] }

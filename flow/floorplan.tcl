@@ -66,6 +66,28 @@ source [file dirname [info script]]/short_rows.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
+# the aisle's row pieces that short_rows.tcl keeps for spare islands: each holds a tap within
+# 30 um of every site, or gets one at its west end
+if {[llength $aisle_rows]} {
+  set tap_master [$db findMaster $tap_cell]
+  set added_taps 0
+  foreach row $aisle_rows {
+    set box [$row getBBox]
+    set taps 0
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $tap_master} continue
+      set cell [$inst getBBox]
+      if {[$cell yMin] == [$box yMin] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} { incr taps }
+    }
+    if {$taps > 0} continue
+    set tap [odb::dbInst_create $block $tap_master "aisle_tap_[incr added_taps]"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIRM
+  }
+  puts "floorplan: [llength $aisle_rows] row pieces kept in the aisle, $added_taps taps added to them"
+}
+
 # supply grid
 source [file dirname [info script]]/power.tcl
 

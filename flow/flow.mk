@@ -13,14 +13,16 @@ PLACED_STAGE ?= global_place
 # the base's outline, or the compact derivative's (OUTLINE=compact)
 OUTLINE ?= base
 POWER_SOURCES ?= flow/power_sources.toml
+# spare islands for metal-only changes (SPARES=1; flow/spares.tcl)
+SPARES ?= 0
 IMAGE_PREFIX ?=
 # the scripts that each stage sources, so that a script of a later stage rebuilds only that stage
 FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl short_rows.tcl power.tcl)
-GLOBAL_PLACE_SCRIPTS := $(addprefix flow/,setup.tcl global_place.tcl scan_stitch.tcl sparse.tcl) $(LAYOUT_SETTINGS)
+GLOBAL_PLACE_SCRIPTS := $(addprefix flow/,setup.tcl global_place.tcl scan_stitch.tcl sparse.tcl spares.tcl) $(LAYOUT_SETTINGS)
 PLACE_SCRIPTS := $(addprefix flow/,setup.tcl place.tcl sparse.tcl reports.tcl) $(LAYOUT_SETTINGS)
 
 export PLATFORM_DIR THREADS
-LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) OUTLINE=$(OUTLINE)
+LAYOUT_ENV := BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) OUTLINE=$(OUTLINE) SPARES=$(SPARES)
 
 .PHONY: synth floorplan global-place place ci-flow eqcheck final-eqcheck early layout-check picture power-sources
 
@@ -72,8 +74,8 @@ early: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
 
 # the placed design against the floorplan and scan targets
 layout-check: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb
-	CHECK_DESIGN=$(BUILD)/floorplan/$(TOP).odb CHECK_STAGE=floorplan CHECK_OUTLINE=$(OUTLINE) $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/floorplan/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/floorplan/layout_check.log; exit 1)
-	CHECK_DESIGN=$(BUILD)/$(PLACED_STAGE)/$(TOP).odb CHECK_STAGE=placed CHECK_OUTLINE=$(OUTLINE) $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/$(PLACED_STAGE)/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/$(PLACED_STAGE)/layout_check.log; exit 1)
+	CHECK_DESIGN=$(BUILD)/floorplan/$(TOP).odb CHECK_STAGE=floorplan CHECK_OUTLINE=$(OUTLINE) CHECK_SPARES=$(SPARES) $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/floorplan/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/floorplan/layout_check.log; exit 1)
+	CHECK_DESIGN=$(BUILD)/$(PLACED_STAGE)/$(TOP).odb CHECK_STAGE=placed CHECK_OUTLINE=$(OUTLINE) CHECK_SPARES=$(SPARES) $(RUN_LAYOUT) scripts/check_layout.tcl > $(BUILD)/$(PLACED_STAGE)/layout_check.log 2>&1 || (grep -h "FAULT\|Error" $(BUILD)/$(PLACED_STAGE)/layout_check.log; exit 1)
 	grep -h "^layout check" $(BUILD)/floorplan/layout_check.log $(BUILD)/$(PLACED_STAGE)/layout_check.log
 
 # pictures of the placed design, with its macros named, and of the congestion estimate at

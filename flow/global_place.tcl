@@ -19,6 +19,13 @@ file mkdir $build/global_place
 set density 0.65
 global_placement -timing_driven -density $density
 
+# spare islands, when the level has them, before the chains, which take their flops
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
+if {$spares} {
+  source [file dirname [info script]]/spares.tcl
+  spare_islands_place
+}
+
 # chains by location, then the placement again with the scan wires
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -28,6 +35,7 @@ global_placement -timing_driven -incremental -density $density
 # constants from tie cells beside their loads
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+if {$spares} { spare_islands_tie }
 
 global_connect
 write_stage global_place

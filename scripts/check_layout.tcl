@@ -212,8 +212,81 @@ foreach entry $strips {
   }
 }
 lappend checked "$hard_gaps back-to-back gaps, $channels channels"
+# Rows of 14 um and more. With spare islands (CHECK_SPARES = 1), the aisle may keep pieces of
+# 8 um and more between the choice strips, each with a tap of its own.
+set spares [expr {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "1"}]
+set choice_x {}
+foreach entry $strips {
+  lassign $entry name master pins_east x0 y0 x1 y1
+  if {[string match *u_choice* $name]} { lappend choice_x $x0 $x1 }
+}
+set choice_x [lsort -real $choice_x]
+set aisle_rows 0
+set row_taps [dict create]
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  dict lappend row_taps [$box yMin] [list [$box xMin] [$box xMax]]
+}
 foreach row [$block getRows] {
-  if {[um [[$row getBBox] dx]] < 14.0} { fault "row [$row getName] is shorter than 14 um" }
+  set box [$row getBBox]
+  if {[um [$box dx]] >= 14.0} continue
+  set in_aisle [expr {[llength $choice_x] == 4 && [um [$box xMin]] >= [lindex $choice_x 1] - 1e-6 && [um [$box xMax]] <= [lindex $choice_x 2] + 1e-6}]
+  if {!$spares || !$in_aisle || [um [$box dx]] < 8.0} {
+    fault "row [$row getName] is shorter than 14 um"
+    continue
+  }
+  set taps 0
+  if {[dict exists $row_taps [$box yMin]]} {
+    foreach tap [dict get $row_taps [$box yMin]] {
+      if {[lindex $tap 0] >= [$box xMin] && [lindex $tap 1] <= [$box xMax]} { incr taps }
+    }
+  }
+  if {$taps == 0} { fault "aisle row [$row getName] has no tap" }
+  incr aisle_rows
+}
+if {$spares} { lappend checked "$aisle_rows aisle rows of 8 to 14 um, each with a tap" }
+
+# Spare islands (CHECK_SPARES = 1), which the placed design holds: each holds the whole mix of
+# flow/spares.tcl with its two ties, fixed; every input of its gates and its flop's D input are
+# on its low tie, and its flop has a clock, the scan enable and a scan input.
+if {$spares && $stage eq "placed"} {
+  set mix {MAJx2 2 SDFHx1 1 XOR2x1 1 XNOR2x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 AOI21x1 1 OAI21x1 1
+    NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 BUFx4 1 BUFx2 1 INVx2 4 TIELOx1 1 TIEHIx1 1}
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> island]} continue
+    dict incr islands "$island [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}]"
+    dict set island_names $island 1
+    if {[$inst getPlacementStatus] ne "FIRM"} { fault "spare [$inst getName] is not fixed" }
+    set master [[$inst getMaster] getName]
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} || ![$term isInputSignal]} continue
+      set pin [[$term getMTerm] getName]
+      set net [$term getNet]
+      set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+      if {[string match SDFH* $master] && $pin eq "CLK"} {
+        if {$net eq "NULL"} { fault "spare flop [$inst getName] has no clock" }
+      } elseif {[string match SDFH* $master] && $pin eq "SE"} {
+        if {$net eq "NULL"} { fault "spare flop [$inst getName] has no scan enable" }
+      } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+        if {$net eq "NULL"} { fault "spare flop [$inst getName] is in no scan chain" }
+      } elseif {$net_name ne "${island}_tie_lo"} {
+        fault "spare [$inst getName] pin $pin is on $net_name, not its low tie"
+      }
+    }
+  }
+  if {![info exists island_names] || [dict size $island_names] == 0} {
+    fault "no spare islands"
+  } else {
+    foreach island [dict keys $island_names] {
+      foreach {cell count} $mix {
+        set found [expr {[dict exists $islands "$island $cell"] ? [dict get $islands "$island $cell"] : 0}]
+        if {$found != $count} { fault "$island holds $found $cell, not $count" }
+      }
+    }
+    lappend checked "[dict size $island_names] spare islands of [expr {[tcl::mathop::+ {*}[dict values $mix]]}] cells"
+  }
 }
 
 # pins by edge
