@@ -35,7 +35,8 @@ for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
 gatesyn ref --top einbeck_lzp "${lib_flags[@]}" --remove-port scan_out \
   --findings "$out/inputs/ref.findings" -f "$files" -o "$out/inputs/ref.v"
 
-# the netlist without scan outputs and without the tap cells, which have no function
+# the netlist without scan outputs and without the tap cells, which have no function; with
+# EQUIVALENCE_BINDINGS, the spare flops that hold registers are named after them
 python3 - "$netlist" "$out/inputs/net.v" <<'PYTHON'
 import re
 import sys
@@ -46,6 +47,22 @@ ports = [port.strip() for port in header.group(1).split(",")]
 ports = ", ".join(port for port in ports if port != "scan_out")
 text = text[:header.start(1)] + ports + text[header.end(1):]
 text = re.sub(r"^(\s*)output\s+(\[16:0\])\s*scan_out\s*;", r"\1wire \2 scan_out;", text, count=1, flags=re.M)
+# a metal-only revision's registers stand in spare flops: each takes its register's name
+# from the binding report (EQUIVALENCE_BINDINGS, eco/eco_spares.tcl)
+import os
+bindings = os.environ.get("EQUIVALENCE_BINDINGS", "")
+if bindings:
+    renamed = 0
+    for line in open(bindings).read().splitlines()[1:]:
+        change, gate, kind, part, spare, cell, distance, output = line.split("\t")
+        if kind != "SDFH":
+            continue
+        register = "\\" + gate.replace("\\", "") + " "
+        text, count = re.subn(r"(^\s*SDFH\S+\s+)" + re.escape(spare) + r"(\s*\()", lambda m: m.group(1) + register + m.group(2), text, flags=re.M)
+        if count != 1:
+            sys.exit(f"eqcheck.sh: spare flop {spare} appears {count} times in the netlist")
+        renamed += 1
+    print(f"eqcheck.sh: {renamed} spare flops take their registers' names", file=sys.stderr)
 open(sys.argv[2], "w").write(text)
 PYTHON
 
