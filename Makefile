@@ -13,7 +13,8 @@ include tools/sim.mk
 -include flow/handoff.mk
 -include tests/formal/formal.mk
 
-.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean compact compact-signoff power-tables
+.PHONY: test ci macro-models model-test unit bench lock signoff signoff-base signoff-checks clean compact compact-signoff power-tables \
+  compact-spares compact-spares-signoff compact-eco-signoff
 
 # continuous integration: sources, bench and mutants, then the flow through global placement
 test: ci
@@ -71,6 +72,24 @@ compact:
 COMPACT_SPARES := BUILD=build/$(TOP)_compact_spares OUTLINE=compact SPARES=1 \
   SIGNOFF_CONFIG=signoff/$(TOP)_compact_spares.toml POWER_SOURCES=flow/power_sources_compact.toml \
   CLOCK_SLEW_LIMIT_PS=100 IMAGE_PREFIX=compact_spares_
+
+compact-spares:
+	$(MAKE) $(COMPACT_SPARES) gds
+
+compact-spares-signoff:
+	$(MAKE) $(COMPACT_SPARES) signoff-base
+
+# release 1.2: the compact derivative with spares and ECO 1 and ECO 2 on it as metal-only
+# changes, each level's layout, the sign-off command and the project's own checks, then the
+# proofs of the final netlists against the RTL and the patched RTL. A failing step does not stop
+# the next.
+compact-eco-signoff:
+	$(MAKE) compact-spares-signoff; spares=$$?; \
+	  $(MAKE) compact-eco1-signoff; eco1=$$?; $(MAKE) compact-eco2-signoff; eco2=$$?; \
+	  $(MAKE) $(COMPACT_SPARES) final-eqcheck; proof=$$?; \
+	  $(MAKE) compact-eco1-eqcheck; proof1=$$?; $(MAKE) compact-eco2-eqcheck; proof2=$$?; \
+	  echo "compact-eco-signoff: spares $$spares, eco1 $$eco1, eco2 $$eco2, proofs $$proof $$proof1 $$proof2 (0 passes)"; \
+	  test $$spares -eq 0 -a $$eco1 -eq 0 -a $$eco2 -eq 0 -a $$proof -eq 0 -a $$proof1 -eq 0 -a $$proof2 -eq 0
 
 compact-signoff:
 	$(MAKE) $(COMPACT) signoff-base

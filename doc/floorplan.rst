@@ -337,3 +337,63 @@ violations at the windows' pins.
 
 The feed points are written for the derivative's grid into ``flow/power_sources_compact.toml``, 30
 for VDD and 20 for VSS, on the same 50 um pitch for each rail as the base's.
+
+Spare islands
+-------------
+
+``einbeck_lzp_compact_spares`` is the compact derivative with the spare islands of the
+specification (Spare cells), the base layers of the stepping on which ECO 1 and ECO 2 are made in
+metal only. ``make compact-spares`` builds it with the compact derivative's settings and
+``SPARES=1``, which keeps the aisle's rows beside the histograms (below) and lays the islands
+(``flow/spares.tcl``) after the first global placement, before the scan chains are stitched. The
+outline, macros, pins, grid and clock are the compact derivative's.
+
+.. image:: images/compact_spares_placement.png
+   :width: 600
+
+Aisle beside the histograms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``doc/images/compact_placement.png`` the aisle beside the two histograms holds no cells. Each
+choice strip faces 14.7 um of aisle there, and the rows, cut 1.08 um short of each macro, are
+12.5 um long. ``flow/short_rows.tcl`` removes every row piece under 14 um, as the base's channels
+need, and so it removed these too: 516 pieces, 6,423 um of rows or 1,734 um². With ``SPARES=1`` the
+pieces of 8 um and more between the choice strips stay. The tap insertion gives each of them a tap
+at its ends, as at every row's end, so every site there is within 12.5 um of a tap, under the
+kit's 30 um, and the layout check (``CHECK_SPARES``) finds a tap in each. The channels' pieces,
+under 5 um, are still removed. The placer fills the aisle's rows beside the histograms (placement
+picture above), and islands of the coarse grid stand there too.
+
+Islands
+~~~~~~~
+
+79 islands of 26 cells stand on the grid of the specification. The boxes of the units with the
+fine grid, after the first global placement, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Box of the fine grid (um)
+     - Islands on the fine grid
+   * - DP engine's selection
+     - ``u_dp`` minimum tree and literal nodes
+     - 165.3 to 207.8 by 0 to 21.0, above the middle window pair
+     - 5
+   * - APB and control registers
+     - ``u_apb``, ``u_ctrl_cdc``, ``u_status_cdc``
+     - 0 to 22.6 by 27.4 to 61.9, at the west edge
+     - 4
+   * - input stage
+     - ``u_input``
+     - 113.5 to 158.5 by 190.2 to 223.3, at the aisle's north end
+     - 12
+
+The 58 islands of the coarse grid fill the band, the aisle and the aisle's north end. The
+placement picture shows each island as a short dark bar of two rows. The flops of the four
+islands at the west edge are on ``pclk`` and join the APB chain, which grows from 98 to 102
+flops; the other 75 join the core chains, which hold 543 flops each. The spares' cells are fixed
+before the incremental placement and the tie cells' spreading, so repair and the tree builder
+work around them. At placement the flow reads +187.2 ps of setup and +6.8 ps of hold with ideal
+clocks, against +172.7 ps and +6.7 ps for the derivative without spares.

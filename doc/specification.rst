@@ -866,3 +866,107 @@ outlines that were laid out on the way are in runs/compact_first.rst.
 The derivative draws the base's power from 61% of the base's core. With the base's grid the drop
 analysis of the flow read 5.3% at the windows, so the derivative's grid is stronger (Floorplan,
 clocking and power, Compact derivative).
+
+Spare cells
+-----------
+
+``einbeck_lzp_compact_spares`` is the compact derivative with spare cells. It is the base layers
+of the stepping that carries the compact block: its netlist, function, constraints, pins, edges,
+layers, clock pin and outline (278.046 x 223.290 um) are ``einbeck_lzp_compact``'s, and its cells
+and fill stay where they are through every later change of that stepping. ECO 1 and ECO 2 are then
+made on it in metal and via layers only (``einbeck_lzp_compact_eco1`` and
+``einbeck_lzp_compact_eco2``): a change binds its gates to spares, adds, removes, moves and
+resizes no cell, fill included, and leaves M8 and M9 as they are. ``einbeck_lzp_compact`` stays as
+released and carries no spares. The plan below is generic: it places no spare at a known gate of
+ECO 1 or ECO 2, and the changes take what the islands offer.
+
+Mix
+~~~
+
+Spares stand in islands of one fixed mix of 26 cells, the kinds of gate that late changes in this
+block use: the length and cost compares of the DP engine, the selects of its minimum, register
+enables and holds, the decodes of the APB registers and the qualifiers of the input stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each island
+   * - inverter
+     - ``INVx2``
+     - 4
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - 2:1 mux (the kit has no mux cell: an AND-OR with an inverter on the select)
+     - ``AO22x1``
+     - 1
+   * - XOR and XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - majority, the carry of a compare or an adder
+     - ``MAJx2``
+     - 2
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+   * - tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+
+All cells are of the low threshold voltage, as the logic. An island is 2.83 um² of cells on two
+neighbouring rows, 5.3 um long. A gate of a change whose kind the islands lack is made of spares
+(``eco/eco_spares.tcl``): a three-input AND or OR of two two-input gates, a four-input AND of two
+NAND and a NOR, a four-input OR of two NOR and a NAND, a five-input AND of a four-input AND and an
+AND. A constant of a change joins the nearest island's tie.
+
+Count
+~~~~~
+
+The two known changes take 130 and 63 cells in the base, 11 of them flops, two of which are on
+``pclk``. Split into the islands' kinds they take about 250 spares, about 66 inverters, 56
+majority gates, 42 NOR, 28 NAND, 28 AND and 17 OR gates, 7 AND-OR gates, a buffer and 11 flops;
+ECO 1's seven length compares are its bulk. The plan leaves room for a third change of the same
+size in any unit, so each kind holds at least twice what both changes take of it over the whole
+block, the ``pclk`` flops included. 79 islands hold 2,054 cells: 316 inverters, 158 of each
+two-input gate and of the majority gate, 79 of each other gate and 79 flops, 4 of them on
+``pclk``. Their 223.6 um² are 0.37% of the core: the utilization over cells and macros at
+placement goes from 75.5% to 75.8%. The grid below sets the count; the outline is unchanged, since
+the islands fit it. The spares that each island and unit has left after ECO 2 are in
+doc/floorplan.rst (Spare islands).
+
+Where
+~~~~~
+
+Islands stand on a regular grid over the rows: 20 um apart in both directions over the whole core,
+and 10 um apart over the units where late changes are likeliest, the DP engine's selection (the
+minimum tree and the literal nodes), the APB and control registers (with both clock-domain
+crossings) and the input stage. Each unit's box is the one that holds the middle 90% of its
+cells after the first global placement, grown by 10 um on every side. An island takes the nearest
+two rows with room for it within half its grid's pitch of the point, and a point with no room there
+(under a macro, in a channel or at a macro's halo) has no island. Channels and the space under the
+strips hold no rows, so they hold no spares. 58 islands are on the coarse grid, 5 in the
+selection's box, 4 in the control box and 12 in the input stage's. The aisle beside the two
+histograms holds rows for this level (Floorplan, clocking and power, Spare islands).
+
+Connections
+~~~~~~~~~~~
+
+The islands are laid after the first global placement and are fixed, so that placement and repair
+work around them. Every input of a spare gate and the D input of the spare flop are tied to the
+island's low tie, its outputs drive nothing, and its gates, ties and tie nets are dont_touch. The
+high tie serves a change that needs a constant one. The spare flop is not dont_touch, since a
+dont_touch flop stops the tree builder: its clock pin is on the clock port's net before the tree is
+built, so it is a sink of the ``clk`` or ``pclk`` tree from the start, its scan enable is
+``scan_en``, and the chains are stitched after the islands are laid, so every spare flop is in a
+scan chain. An island takes ``pclk`` if any of the eight flops nearest to it is on ``pclk``
+(4 islands at the west edge), and ``clk`` otherwise: an APB register can only take a spare of its
+own clock, and those registers are few and gathered at the west edge. A flop that a change puts to
+use keeps its chain, its clock and its place, so the scan shift check counts it.

@@ -434,12 +434,27 @@ proc spare_finish {} {
     dict incr left "$island $kind" [spare_is_free $inst]
     dict incr left "$island total" 0
   }
+  # each island's unit: the one that most of the 50 nearest cells of a unit belong to
+  set unit_cells {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(u_[a-z_]+)[./]} [$inst getName] -> unit]} continue
+    lassign [$inst getLocation] x y
+    lappend unit_cells [list $unit $x $y]
+  }
   set file [open $eco_out/reports/islands.tsv w]
-  puts $file "island\tx_um\ty_um\t[join $kinds \t]"
+  puts $file "island\tunit\tx_um\ty_um\t[join $kinds \t]"
   set islands [lsort -unique [lmap key [dict keys $left] { lindex $key 0 }]]
   foreach island $islands {
     lassign [[$block findInst ${island}_tielox1] getLocation] x y
-    set row [list $island [format %.2f [in_microns $x]] [format %.2f [in_microns $y]]]
+    set near {}
+    foreach entry $unit_cells {
+      lassign $entry unit ux uy
+      lappend near [list [expr {abs($ux - $x) + abs($uy - $y)}] $unit]
+    }
+    set votes [dict create]
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 49] { dict incr votes [lindex $entry 1] }
+    set unit [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    set row [list $island $unit [format %.2f [in_microns $x]] [format %.2f [in_microns $y]]]
     foreach kind $kinds { lappend row [dict get $left "$island $kind"] }
     puts $file [join $row \t]
   }
@@ -465,7 +480,6 @@ proc spare_finish {} {
   foreach name [dict keys $start_places] {
     if {![dict exists $present $name]} { incr removed }
   }
-  set used [llength [lsearch -all -inline -not -exact [lmap b $eco_bindings { lindex $b 4 }] {}]]
   set report [open $eco_out/reports/eco.txt w]
   puts $report "cells_added $added"
   puts $report "cells_removed $removed"

@@ -93,3 +93,15 @@ picture: $(BUILD)/place/$(TOP).odb
 # supply feed points for sign-off, from the built grid
 power-sources: $(BUILD)/floorplan/$(TOP).odb
 	$(LAYOUT_ENV) SOURCES_OUT=$(POWER_SOURCES) $(RUN_LAYOUT) flow/power_sources.tcl
+
+# the spare islands on the last ECO revision's placement, each marked by how many of its spares
+# the changes use (SPARE_REPORTS: the folder of that revision's binding and island reports)
+SPARE_REPORTS ?= build/$(TOP)_compact_eco2/final/reports
+spare-picture: $(SPARE_REPORTS)/islands.tsv
+	mkdir -p $(BUILD)/images doc/images
+	PICTURE_DEF=$(SPARE_REPORTS)/../$(TOP).def PICTURE_OUT=$(BUILD)/images/islands_large.png PICTURE_WIDTH=800 \
+	  PICTURE_LABELS=$(BUILD)/images/islands_macros.mvg $(RUN_PICTURE) flow/picture.tcl
+	python3 flow/spare_picture.py $(SPARE_REPORTS)/islands.tsv $(SPARE_REPORTS)/bindings.tsv \
+	  $$(awk '/^DIEAREA/ {print $$7/1000, $$8/1000}' $(SPARE_REPORTS)/../$(TOP).def) 800 > $(BUILD)/images/islands.mvg
+	$(RUN_IMAGE) $(BUILD)/images/islands_large.png -resize 800x -font DejaVu-Sans \
+	  -draw "$$(cat $(BUILD)/images/islands_macros.mvg)" -draw "$$(cat $(BUILD)/images/islands.mvg)" doc/images/compact_spares_islands.png

@@ -12,7 +12,8 @@
 # cell is dont_touch. The flop is not dont_touch (a dont_touch flop stops the tree builder):
 # it takes the clock of the registers around it (clk, or pclk beside the APB registers) at the
 # port's net, from which the tree builder reaches it, its scan enable is the design's, and its
-# D input is tied low.
+# D input is tied low. The chains take the flops with the rest (scan_stitch.tcl): pclk's in the
+# APB chain, clk's in the core chains.
 
 # kind of cell and count in each island; the kit has no mux cell, so AO22 with an inverter of
 # the select stands for a 2:1 mux
@@ -116,26 +117,24 @@ proc spare_fits {free y x width} {
   return {}
 }
 
-# the clock of most of the eight flops nearest to a point, by the SDC
+# The clock of an island's flop, from the eight flops nearest to it: pclk if any of them is on
+# pclk, since a register of the APB domain can only take a spare of its own clock and those
+# registers are few and gathered at the west edge, and clk otherwise.
 proc spare_domain {x y flops} {
   set near {}
   foreach entry $flops {
     lassign $entry inst fx fy
     lappend near [list [expr {abs($fx - $x) + abs($fy - $y)}] $inst]
   }
-  set counts [dict create]
+  set found {}
   foreach entry [lrange [lsort -integer -index 0 $near] 0 7] {
     set inst [lindex $entry 1]
     set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
-    dict incr counts $clocks
+    if {$clocks ni {clk pclk}} { error "spares: [$inst getName] is clocked by '$clocks'" }
+    lappend found $clocks
   }
-  set best ""
-  set most 0
-  dict for {clock count} $counts {
-    if {$count > $most && $clock in {clk pclk}} { set best $clock; set most $count }
-  }
-  if {$best eq ""} { error "spares: no clocked flop near [expr {$x / 1000.0}] [expr {$y / 1000.0}]" }
-  return $best
+  if {"pclk" in $found} { return pclk }
+  return clk
 }
 
 proc spare_islands_place {} {
