@@ -63,6 +63,28 @@ if bindings:
             sys.exit(f"eqcheck.sh: spare flop {spare} appears {count} times in the netlist")
         renamed += 1
     print(f"eqcheck.sh: {renamed} spare flops take their registers' names", file=sys.stderr)
+# Spares that no change uses (EQUIVALENCE_DROP_SPARES=1, flow/spares.tcl) have no function with
+# scan_en held at 0: a spare gate drives nothing, and an unused spare flop loads its island's tie
+# and drives only the next flop's scan input, which then reads a constant. They are left out of
+# the copy, as the taps are, since no reset sets the flops and the search finds no partner for them.
+if os.environ.get("EQUIVALENCE_DROP_SPARES", "") == "1":
+    dropped = 0
+    def drop(match):
+        global dropped
+        cell, name, pins = match.group(1), match.group(2), match.group(3)
+        if cell.startswith("SDFH"):
+            data = re.search(r"\.D\(([^)]*)\)", pins)
+            output = re.search(r"\.QN\(([^)]*)\)", pins)
+            if not data or not re.fullmatch(r"spare_\d+_tie_lo", data.group(1).strip()):
+                return match.group(0)
+            dropped += 1
+            return f" assign {output.group(1).strip()} = 1'b0;\n" if output else ""
+        if cell.startswith("TIE") or re.search(r"\.Y\(", pins):
+            return match.group(0)
+        dropped += 1
+        return ""
+    text = re.sub(r"^\s*(\S+)\s+(spare_\d+_\w+)\s*\((.*?)\);\n", drop, text, flags=re.M | re.S)
+    print(f"eqcheck.sh: {dropped} unused spare cells left out", file=sys.stderr)
 open(sys.argv[2], "w").write(text)
 PYTHON
 
@@ -102,6 +124,7 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 6
+${EQUIVALENCE_UNSET:+unset_registers: $EQUIVALENCE_UNSET}
 hints: [${hint_list}]
 threads: ${THREADS:-8}
 budget_wall_s: ${EQUIVALENCE_WALL_S:-1500}
