@@ -26,6 +26,7 @@ ci: macro-models model-test
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) $(COMPACT) ci-flow early layout-check
+	$(MAKE) $(COMPACT_SPARES) ci-flow layout-check
 
 lock:
 	signoff lock

@@ -346,7 +346,8 @@ specification (Spare cells), the base layers of the stepping on which ECO 1 and 
 metal only. ``make compact-spares`` builds it with the compact derivative's settings and
 ``SPARES=1``, which keeps the aisle's rows beside the histograms (below) and lays the islands
 (``flow/spares.tcl``) after the first global placement, before the scan chains are stitched. The
-outline, macros, pins, grid and clock are the compact derivative's.
+outline, macros, pins, grid and clock trunk are the compact derivative's. The tree is built again
+and reaches the 79 spare flops too, and the chains are stitched again with them.
 
 .. image:: images/compact_spares_placement.png
    :width: 600
@@ -379,7 +380,7 @@ fine grid, after the first global placement, are:
      - Islands on the fine grid
    * - DP engine's selection
      - ``u_dp`` minimum tree and literal nodes
-     - 165.3 to 207.8 by 0 to 21.0, above the middle window pair
+     - 165.3 to 207.8 by 0 to 21.0
      - 5
    * - APB and control registers
      - ``u_apb``, ``u_ctrl_cdc``, ``u_status_cdc``
@@ -397,3 +398,32 @@ flops; the other 75 join the core chains, which hold 543 flops each. The spares'
 before the incremental placement and the tie cells' spreading, so repair and the tree builder
 work around them. At placement the flow reads +187.2 ps of setup and +6.8 ps of hold with ideal
 clocks, against +172.7 ps and +6.7 ps for the derivative without spares.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+``einbeck_lzp_compact_eco1`` and ``einbeck_lzp_compact_eco2`` make ECO 1 and ECO 2 on the spares
+level in metal and via layers only (``make compact-eco1``, ``make compact-eco2``). Each runs the
+change's own script, ``eco/eco1.tcl`` or ``eco/eco2.tcl``, as for the base, with
+``eco/eco_spares.tcl`` in place of the steps that add and remove cells:
+
+* A register of the change takes the nearest free spare flop on its neighbour's clock at once,
+  since the script reads its output. Its D input leaves the island's tie for the change's net. It
+  keeps its place in its chain, so the chains stay as they were.
+* Each gate is recorded and bound once the whole change is known, to the nearest free spare of its
+  kind, or to a group of spares for a kind that the islands lack (specification, Spare cells). A
+  gate's place is the centre of the pins that its nets reach. Gates in series with the start's
+  logic, whose output reaches a pin other than a flop's D or scan input, are bound first, so that
+  they take the nearest spares, and each gate's place is found again from the spares already taken.
+* A constant of the change joins the nearest island's tie. A cell of the start that drives nothing
+  afterwards (the tie cells of ECO 1's nodes) stays in place. A spare that a revision no longer
+  uses (ECO 1's OR gate on ``prdata[0]``, which ECO 2 replaces) goes back to its island's tie.
+* The wires of every net whose pins changed, the islands' tie nets among them, are taken out and
+  routed again over the start's other wires. No cell is placed and the fill stays.
+
+Each revision's reports are ``bindings.tsv`` (every gate, the spare that takes it and its distance
+from the gate's place), ``islands.tsv`` (the spares that each island has left, by kind, and the
+island's unit) and ``masks.txt`` (``eco/masks.py``: the shapes that the change removes and adds on
+each layer, from the start's and the result's DEF). ``masks.py`` fails if V7, M8, V8 or M9 change.
+``eco/eco_finish.tcl`` fails the revision if a cell of the start, fill included, is added,
+removed, moved or resized.

@@ -871,9 +871,11 @@ Spare cells
 -----------
 
 ``einbeck_lzp_compact_spares`` is the compact derivative with spare cells. It is the base layers
-of the stepping that carries the compact block: its netlist, function, constraints, pins, edges,
-layers, clock pin and outline (278.046 x 223.290 um) are ``einbeck_lzp_compact``'s, and its cells
-and fill stay where they are through every later change of that stepping. ECO 1 and ECO 2 are then
+of the stepping that carries the compact block: its synthesized netlist, function, constraints,
+pins, edges, layers, clock pin and outline (278.046 x 223.290 um) are ``einbeck_lzp_compact``'s.
+Its layout differs by the 2,054 spare cells, the rows beside the histograms, the chains that
+take the spare flops and the clock tree that reaches them, and it is laid out and signed off on
+its own. Its cells and fill stay where they are through every later change of the stepping. ECO 1 and ECO 2 are then
 made on it in metal and via layers only (``einbeck_lzp_compact_eco1`` and
 ``einbeck_lzp_compact_eco2``): a change binds its gates to spares, adds, removes, moves and
 resizes no cell, fill included, and leaves M8 and M9 as they are. ``einbeck_lzp_compact`` stays as
@@ -931,9 +933,9 @@ Count
 ~~~~~
 
 The two known changes take 130 and 63 cells in the base, 11 of them flops, two of which are on
-``pclk``. Split into the islands' kinds they take about 250 spares, about 66 inverters, 56
-majority gates, 42 NOR, 28 NAND, 28 AND and 17 OR gates, 7 AND-OR gates, a buffer and 11 flops;
-ECO 1's seven length compares are its bulk. The plan leaves room for a third change of the same
+``pclk``. Split into the islands' kinds they take 250 spares: 59 inverters, 56 majority gates,
+42 NOR, 28 NAND, 28 AND and 16 OR gates, 7 AND-OR gates, a buffer and 11 flops, with two
+constants from the islands' ties. ECO 1's seven length compares are its bulk. The plan leaves room for a third change of the same
 size in any unit, so each kind holds at least twice what both changes take of it over the whole
 block, the ``pclk`` flops included. 79 islands hold 2,054 cells: 316 inverters, 158 of each
 two-input gate and of the majority gate, 79 of each other gate and 79 flops, 4 of them on
@@ -969,4 +971,12 @@ built, so it is a sink of the ``clk`` or ``pclk`` tree from the start, its scan 
 scan chain. An island takes ``pclk`` if any of the eight flops nearest to it is on ``pclk``
 (4 islands at the west edge), and ``clk`` otherwise: an APB register can only take a spare of its
 own clock, and those registers are few and gathered at the west edge. A flop that a change puts to
-use keeps its chain, its clock and its place, so the scan shift check counts it.
+use keeps its chain, its clock and its place, so the scan shift check counts it. Unlike the base's
+revisions, whose new flops follow a neighbouring register in its clock leaf and chain, a
+revision of this stepping takes the island's leaf and chain position. Spare flops are on ungated
+leaves, and the mix holds no clock gate, so a register with an enable holds its value through an
+AND-OR gate (ECO 2's ``load_or_hold``).
+
+The sign-off's equivalence checks compare the final netlists in the functional mode, where an
+unused spare flop loads its tie and drives only the next flop's scan input. Its power-up value
+is set by no reset.

@@ -35,14 +35,45 @@ proc spare_kind {master_name} {
 }
 
 # groups of spares for kinds that the islands don't hold: each part is a kind, its pins and
-# the nets they take, where A to E and Y are the gate's own pins and t, u, v are new nets
+# the nets they take, where A to E and Y are the gate's own pins and t, u, v are new nets. A
+# kind with two groups takes the one whose spares are nearest to the gate's place.
 set spare_equivalents {
-  AND3 {{AND2 A A B B Y t} {AND2 A t B C Y Y}}
-  AND4 {{NAND2 A A B B Y t} {NAND2 A C B D Y u} {NOR2 A t B u Y Y}}
-  AND5 {{NAND2 A A B B Y t} {NAND2 A C B D Y u} {NOR2 A t B u Y v} {AND2 A v B E Y Y}}
-  OR3 {{OR2 A A B B Y t} {OR2 A t B C Y Y}}
-  OR4 {{NOR2 A A B B Y t} {NOR2 A C B D Y u} {NAND2 A t B u Y Y}}
+  AND3 {{{AND2 A A B B Y t} {AND2 A t B C Y Y}}}
+  AND4 {{{NAND2 A A B B Y t} {NAND2 A C B D Y u} {NOR2 A t B u Y Y}}
+        {{AND2 A A B B Y t} {AND2 A C B D Y u} {AND2 A t B u Y Y}}}
+  AND5 {{{NAND2 A A B B Y t} {NAND2 A C B D Y u} {NOR2 A t B u Y v} {AND2 A v B E Y Y}}
+        {{AND2 A A B B Y t} {AND2 A C B D Y u} {AND2 A t B u Y v} {AND2 A v B E Y Y}}}
+  OR3 {{{OR2 A A B B Y t} {OR2 A t B C Y Y}}}
+  OR4 {{{NOR2 A A B B Y t} {NOR2 A C B D Y u} {NAND2 A t B u Y Y}}
+       {{OR2 A A B B Y t} {OR2 A C B D Y u} {OR2 A t B u Y Y}}}
 }
+
+# The summed distance from a point to the nearest free spares that a group of parts needs, and
+# those spares. Spares that earlier gates' groups counted on are passed over, so that a run of
+# like gates spreads over both groups.
+proc spare_group_cost {group x y} {
+  global spare_reserved
+  set need [dict create]
+  foreach part $group { dict incr need [lindex $part 0] }
+  set cost 0
+  set taken {}
+  dict for {kind count} $need {
+    set found {}
+    foreach inst [spare_cells] {
+      if {[spare_kind [[$inst getMaster] getName]] ne $kind || ![spare_is_free $inst]} continue
+      if {[dict exists $spare_reserved [$inst getName]]} continue
+      lassign [spare_centre $inst] sx sy
+      lappend found [list [expr {abs($sx - $x) + abs($sy - $y)}] [$inst getName]]
+    }
+    if {[llength $found] < $count} { return [list 1e18 {}] }
+    foreach entry [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] {
+      set cost [expr {$cost + [lindex $entry 0]}]
+      lappend taken [lindex $entry 1]
+    }
+  }
+  return [list $cost $taken]
+}
+set spare_reserved [dict create]
 
 # the cells of the start by kind, and whether each is a spare that is still free
 proc spare_is_free {inst} {
@@ -242,9 +273,21 @@ proc spare_bind_all {} {
     if {$kind in {TIELO TIEHI}} {
       lappend parts [list $gate $kind 0 $connections yes]
     } elseif {[dict exists $spare_equivalents $kind]} {
+      set groups [dict get $spare_equivalents $kind]
+      set group [lindex $groups 0]
+      set place [spare_target $connections {} $gate]
+      if {[llength $groups] > 1 && $place ne ""} {
+        set best_cost 1e18
+        set best_taken {}
+        foreach candidate $groups {
+          lassign [spare_group_cost $candidate {*}$place] cost taken
+          if {$cost < $best_cost} { set best_cost $cost; set group $candidate; set best_taken $taken }
+        }
+        foreach name $best_taken { dict set ::spare_reserved $name 1 }
+      }
       set index 0
-      set count [llength [dict get $spare_equivalents $kind]]
-      foreach part [dict get $spare_equivalents $kind] {
+      set count [llength $group]
+      foreach part $group {
         set part_kind [lindex $part 0]
         set part_pins {}
         foreach {pin source} [lrange $part 1 end] {

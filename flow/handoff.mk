@@ -1,14 +1,18 @@
-# hand-off views of the base and both ECO revisions, each from its final folder into a folder
+# hand-off views of the base, both ECO revisions, the compact derivative and its stepping with
+# spares and metal-only ECO revisions, each from its final folder into a folder
 # of its own under build/handoff; the programs come from tools/tools.mk
 
 HANDOFF_ROOT := build/handoff
-HANDOFF_REVISIONS := base eco1 eco2 compact
+HANDOFF_REVISIONS := base eco1 eco2 compact compact_spares compact_eco1 compact_eco2
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 base_FINAL := $(BUILD)/final
 eco1_FINAL := build/$(TOP)_eco1/final
 eco2_FINAL := build/$(TOP)_eco2/final
 compact_FINAL := build/$(TOP)_compact/final
+compact_spares_FINAL := build/$(TOP)_compact_spares/final
+compact_eco1_FINAL := build/$(TOP)_compact_eco1/final
+compact_eco2_FINAL := build/$(TOP)_compact_eco2/final
 HANDOFF_SCRIPTS := flow/corners.tcl flow/handoff_session.tcl $(LAYOUT_SETTINGS)
 HANDOFF_LIMITS := signoff/$(TOP).limits.toml
 # the feed points of each outline
@@ -16,6 +20,9 @@ base_SOURCES := flow/power_sources.toml
 eco1_SOURCES := flow/power_sources.toml
 eco2_SOURCES := flow/power_sources.toml
 compact_SOURCES := flow/power_sources_compact.toml
+compact_spares_SOURCES := flow/power_sources_compact.toml
+compact_eco1_SOURCES := flow/power_sources_compact.toml
+compact_eco2_SOURCES := flow/power_sources_compact.toml
 # Switching for the IR drop, in transitions per clock period, on every net that no clock
 # drives. Twice the timer's default, it gives the logic more power at the slow corner (23 mW)
 # than the sustained workload draws at the typical one (14 mW in sign-off).

@@ -40,6 +40,8 @@ proc first_values {path} {
 switch $revision {
   base { set producer "the final stage of the flow (flow/finish.tcl)" }
   compact { set producer "the final stage of the flow (flow/finish.tcl) in the compact outline (OUTLINE=compact)" }
+  compact_spares { set producer "the final stage of the flow (flow/finish.tcl) in the compact outline with spare islands (OUTLINE=compact SPARES=1)" }
+  compact_eco1 - compact_eco2 { set producer "the metal-only ECO script (eco/[string range $revision 8 end].tcl with eco/eco_spares.tcl)" }
   default { set producer "the ECO script (eco/$revision.tcl)" }
 }
 

@@ -7,7 +7,8 @@
 #
 # An island is one fixed mix of cells, laid on two neighbouring rows at a point of a regular
 # grid over the rows: 20 um apart everywhere, and 10 um apart over the units where late changes
-# are likeliest (the DP engine's selection, the APB and control registers, the input stage).
+# are likeliest (the DP engine's selection with its stages E1 to E3, the APB and control
+# registers, the input stage).
 # Its cells are fixed (FIRM), so that placement and repair work around them, and every gate and tie
 # cell is dont_touch. The flop is not dont_touch (a dont_touch flop stops the tree builder):
 # it takes the clock of the registers around it (clk, or pclk beside the APB registers) at the
@@ -39,7 +40,7 @@ set spare_coarse_pitch 20.0
 set spare_fine_pitch 10.0
 # the units whose boxes get the fine grid, by the instance names of their cells
 set spare_focus {
-  selection {*u_dp*u_min* *u_dp.u_literal_*}
+  selection {*u_dp*u_min* *u_dp.u_literal_* u_dp.e1_* u_dp.e2_* u_dp.e3_*}
   control {u_apb.* u_ctrl_cdc.* u_status_cdc.*}
   input {u_input.*}
 }
@@ -209,6 +210,18 @@ proc spare_islands_place {} {
     }
   }
 
+  # The 4 um in front of a memory's pin edge carry its pins' wiring and hold buffers, and islands
+  # there left router violations at the windows' pins, so they stay out of it. Pins are on the
+  # west edge in R0 and on the east edge in MY.
+  set keep_outs {}
+  set margin [to_dbu 4.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    lappend keep_outs [list [expr {$edge - $margin}] [expr {[$box yMin] - $margin}] [expr {$edge + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+
   set free [spare_free_rows]
   set ys [lsort -integer [dict keys $free]]
   set clock_net [dict create clk [[$block findBTerm clk] getNet] pclk [[$block findBTerm pclk] getNet]]
@@ -233,6 +246,12 @@ proc spare_islands_place {} {
           set distance [expr {abs($y - $py) + $dx}]
           if {$distance >= $best_distance} continue
           if {[spare_fits $free $y $x [lindex $widths 0]] eq "" || [spare_fits $free $y_next $x [lindex $widths 1]] eq ""} continue
+          set clear 1
+          foreach box $keep_outs {
+            lassign $box kx0 ky0 kx1 ky1
+            if {$x < $kx1 && $x + $island_width > $kx0 && $y < $ky1 && $y + 2 * $row_height > $ky0} { set clear 0; break }
+          }
+          if {!$clear} continue
           set best [list $x $y]
           set best_distance $distance
         }
