@@ -59,6 +59,8 @@ if bindings:
             continue
         register = "\\" + gate.replace("\\", "") + " "
         text, count = re.subn(r"(^\s*SDFH\S+\s+)" + re.escape(spare) + r"(\s*\()", lambda m: m.group(1) + register + m.group(2), text, flags=re.M)
+        if count == 0 and re.search(r"^\s*SDFH\S+\s+" + re.escape(register), text, flags=re.M):
+            continue
         if count != 1:
             sys.exit(f"eqcheck.sh: spare flop {spare} appears {count} times in the netlist")
         renamed += 1
