@@ -109,16 +109,16 @@ compact-$(1)-signoff: compact-$(1)
 	  verdict=$$$$?; $$(MAKE) compact-$(1)-checks; checks=$$$$?; test $$$$verdict -eq 0 -a $$$$checks -eq 0
 
 # the final netlist against the patched RTL; the names of the spares that took the change's
-# registers are given to the proof from the binding report
+# registers are given to the proof from the binding report, and the unused spares are left out
 compact-$(1)-eqcheck: $$(compact_$(1)_DIR)/final/$$(TOP).odb $$($(1)_DIR)/synth/$$(TOP).v
-	EQUIVALENCE_BINDINGS=$$(compact_$(1)_DIR)/final/reports/bindings.tsv \
+	EQUIVALENCE_BINDINGS=$$(compact_$(1)_DIR)/final/reports/bindings.tsv EQUIVALENCE_DROP_SPARES=1 \
 	  $$(RUN_EQUIVALENCE) $$(compact_$(1)_DIR)/final/$$(TOP).v $$($(1)_DIR)/synth/stages:$$(SPARES_DIR)/synth/stages \
 	  $$($(1)_DIR)/src/rtl/files.f $$(compact_$(1)_DIR)/eqcheck
 
 # the compact derivative's clock check (both modes and corners, 100 ps of clock slew), scan shift
 # through every chain and the four-state reset, on the revision's final netlist
 compact-$(1)-checks: $$(compact_$(1)_DIR)/final/$$(TOP).odb
-	$$(MAKE) BUILD=$$(compact_$(1)_DIR) CLOCK_SLEW_LIMIT_PS=100 clock-check
+	$$(MAKE) CLOCK_CHECK_DB=$$< CLOCK_SLEW_LIMIT_PS=100 clock-check
 	$$(MAKE) scan-shift CHECK_NETLIST=$$(compact_$(1)_DIR)/final/$$(TOP).v SCAN_CHAINS=$$(compact_$(1)_DIR)/final/scan_chains.tsv CHECKS_BUILD=$$(compact_$(1)_DIR)/checks
 	$$(MAKE) reset-x-check-netlist CHECK_NETLIST=$$(compact_$(1)_DIR)/final/$$(TOP).v CHECKS_BUILD=$$(compact_$(1)_DIR)/checks
 endef

@@ -17,6 +17,7 @@ set eco_requests {}
 set eco_bindings {}
 set eco_bound [dict create]
 set eco_kept_cells {}
+set eco_released {}
 
 # bindings of the revision before, for the names of its gates and registers
 if {[info exists ::env(ECO_BINDINGS_IN)] && $::env(ECO_BINDINGS_IN) ne ""} {
@@ -184,7 +185,13 @@ proc eco_register {name neighbour {label ""} {data ""}} {
   if {$data eq ""} { set data [eco_net ${label}_d] }
   spare_bind $spare $eco_name $name SDFH 0 $distance yes [list D $data]
   dict set eco_bound $name [$spare getName]
-  return [list $data [[$spare findITerm QN] getNet]]
+  # The spare keeps its name, since the start's cells keep theirs. Its output, the register's
+  # complement, takes the register's name with _n, by which the sign-off's settings know it.
+  set state [[$spare findITerm QN] getNet]
+  set state_name [regsub {\$_[A-Z0-9_]+$} $name {}]_n
+  if {[[ord::get_db_block] findNet $state_name] ne "NULL"} { error "eco: a net is named $state_name already" }
+  $state rename $state_name
+  return [list $data $state]
 }
 
 # a cell of the start that drives nothing now stays in place; a spare that a revision before
@@ -213,7 +220,10 @@ proc eco_remove {inst} {
     }
   }
   dict for {gate spare} $eco_bound {
-    if {$spare eq $name} { dict unset eco_bound $gate }
+    if {$spare eq $name} {
+      dict unset eco_bound $gate
+      lappend ::eco_released $gate
+    }
   }
   $inst setDoNotTouch 1
   puts "eco: $name returns to the spares of $island"
@@ -431,10 +441,8 @@ proc spare_finish {} {
   if {[info exists ::env(ECO_BINDINGS_IN)] && $::env(ECO_BINDINGS_IN) ne ""} {
     set old [open $::env(ECO_BINDINGS_IN)]
     foreach line [lrange [split [string trimright [read $old] \n] \n] 1 end] {
-      set spare [lindex [split $line \t] 4]
-      set inst [$block findInst $spare]
-      # a spare that this revision returned to its island is left out
-      if {$inst ne "NULL" && ![string match *tie* $spare] && [spare_is_free $inst]} continue
+      # a gate that this revision took out, whose spare went back to its island, is left out
+      if {[lindex [split $line \t] 1] in $::eco_released} continue
       puts $file $line
     }
     close $old
@@ -470,7 +478,7 @@ proc spare_finish {} {
   set left [dict create]
   set kinds {}
   foreach inst [spare_cells] {
-    regexp {^(spare_[0-9]+)_} [$inst getName] -> island
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> island]} continue
     set kind [spare_kind [[$inst getMaster] getName]]
     if {$kind in {TIELO TIEHI}} continue
     if {$kind ni $kinds} { lappend kinds $kind }
@@ -485,7 +493,7 @@ proc spare_finish {} {
     lappend unit_cells [list $unit $x $y]
   }
   set file [open $eco_out/reports/islands.tsv w]
-  puts $file "island\tunit\tx_um\ty_um\t[join $kinds \t]"
+  puts $file "island\tunit\tclock\tx_um\ty_um\t[join $kinds \t]"
   set islands [lsort -unique [lmap key [dict keys $left] { lindex $key 0 }]]
   foreach island $islands {
     lassign [[$block findInst ${island}_tielox1] getLocation] x y
@@ -497,8 +505,11 @@ proc spare_finish {} {
     set votes [dict create]
     foreach entry [lrange [lsort -integer -index 0 $near] 0 49] { dict incr votes [lindex $entry 1] }
     set unit [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-    set row [list $island $unit [format %.2f [in_microns $x]] [format %.2f [in_microns $y]]]
-    foreach kind $kinds { lappend row [dict get $left "$island $kind"] }
+    set flop [$block findInst ${island}_sdfhx1_0]
+    set clock used
+    if {$flop ne "NULL"} { set clock [lmap c [get_property [get_pins [$flop getName]/CLK] clocks] { get_name $c }] }
+    set row [list $island $unit $clock [format %.2f [in_microns $x]] [format %.2f [in_microns $y]]]
+    foreach kind $kinds { lappend row [expr {[dict exists $left "$island $kind"] ? [dict get $left "$island $kind"] : 0}] }
     puts $file [join $row \t]
   }
   close $file
@@ -529,7 +540,7 @@ proc spare_finish {} {
   puts $report "cells_moved $moved"
   puts $report "cells_resized $resized"
   puts $report "spare_bindings [llength $eco_bindings]"
-  puts $report "cells_kept_unused [llength $eco_kept_cells]"
+  puts $report "start_cells_left_unused [llength $eco_kept_cells]"
   puts $report "router_violations $violations"
   foreach corner {slow fast} {
     puts $report [format "%s_setup_wns_ps %.1f" $corner [worst_slack -max -corner $corner]]

@@ -64,9 +64,10 @@ eqcheck: $(BUILD)/global_place/$(TOP).odb
 	$(RUN_EQUIVALENCE) $(BUILD)/global_place/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) $(BUILD)/eqcheck
 
 # the routed netlist against the RTL, with the synthesis stages as hints; the sign-off's rtl check
-# leaves some compare points to random cycles, and this proof covers them all
+# leaves some compare points to random cycles, and this proof covers them all. Unused spares are
+# left out of the proof's copy of the netlist.
 final-eqcheck: $(BUILD)/final/$(TOP).odb
-	$(RUN_EQUIVALENCE) $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) $(BUILD)/final_eqcheck
+	EQUIVALENCE_DROP_SPARES=$(SPARES) $(RUN_EQUIVALENCE) $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) $(BUILD)/final_eqcheck
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(BUILD)/$(PLACED_STAGE)/$(TOP).odb

@@ -48,11 +48,13 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 
 # the tree at the slow corner and its slews at both corners, in both modes, on a stage's database
 # with its SPEF; the shift mode's logs carry its name
-clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).odb
+# (CLOCK_CHECK_DB names another database, such as an ECO revision's)
+CLOCK_CHECK_DB ?= $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).odb
+clock-check: $(CLOCK_CHECK_DB)
 	for corner in slow fast; do for mode in func shift; do \
-	  log=$(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$([ $$mode = func ] || echo shift_)$$corner.log; \
+	  log=$(dir $(CLOCK_CHECK_DB))clock_check_$$([ $$mode = func ] || echo shift_)$$corner.log; \
 	  CHECK_DESIGN=$< CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner CHECK_MAX_SLEW_PS=$(CLOCK_SLEW_LIMIT_PS) \
-	  CHECK_SPEF=$(wildcard $(BUILD)/$(CLOCK_CHECK_STAGE)/$(TOP).spef) \
+	  CHECK_SPEF=$(wildcard $(basename $(CLOCK_CHECK_DB)).spef) \
 	  $(RUN_LAYOUT) scripts/clock_check.tcl > $$log 2>&1 || { grep -h "^clock check" $$log; exit 1; }; \
 	done; done
-	grep -h "^clock check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_*.log
+	grep -h "^clock check" $(dir $(CLOCK_CHECK_DB))clock_check_*.log

@@ -23,13 +23,13 @@ for line in open(bindings_file).read().splitlines()[1:]:
 
 rows = open(islands_file).read().splitlines()
 header = rows[0].split("\t")
-kinds = header[4:]
+kinds = header[5:]
 total_used = 0
 print("font-size 9")
 for row in rows[1:]:
     fields = row.split("\t")
-    island, x, y = fields[0], float(fields[2]), float(fields[3])
-    left = sum(int(value) for value in fields[4:])
+    island, x, y = fields[0], float(fields[3]), float(fields[4])
+    left = sum(int(value) for value in fields[5:])
     count = used[island]
     total_used += count
     size = left + count

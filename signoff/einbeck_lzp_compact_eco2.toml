@@ -33,8 +33,8 @@ max = 62085
 # the CTRL word that the revision carries, and the APB inputs that it leaves unread
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctrl_cdc.transfer_enable", "u_ctrl_cdc.transfer_far3_drop"]
-reason = "held CTRL word, ENABLE and FAR3_DROP, loaded into the core copy once the synchronized request is seen"
+from = ["u_ctrl_cdc.transfer_enable", "u_ctrl_cdc.transfer_far3_drop_n"]
+reason = "held CTRL word, ENABLE and FAR3_DROP (the spare flop whose output is transfer_far3_drop_n), loaded into the core copy once the synchronized request is seen"
 
 [[allow]]
 what = "unread_input"
