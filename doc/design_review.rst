@@ -393,3 +393,141 @@ span 77.3 um of the 84.6 um aisle.
      - minor
      - Corrected in the specification.
      - sign-off ``goals`` (``die_area_um2``)
+
+Review of the spare plan and the metal-only changes
+---------------------------------------------------
+
+Findings 45 to 55 come from a review of the spare plan (specification, Spare cells; floorplan,
+Spare islands) and findings 56 to 66 from a review of the metal-only changes and their binding
+reports, each by a reviewer who had only the requirements, the documents and, for the second, the
+reports of the trial bindings. The first review came after the first trial route of the spares
+level, not before it, and the second before the revisions' sign-off. The runs are in
+runs/compact_spares_first.rst and runs/release_1_2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 34 23
+
+   * - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - 45. The count holds over the whole block but not by unit. ECO 1 takes every majority gate
+       near the minimum, so a third change of that kind there would find none within about 50 um.
+     - major
+     - The fine grid covers the DP engine's stages E1 to E3 as well as the minimum: 24 islands
+       there instead of 5. The spares left in each unit after ECO 2 are tabled in the floorplan
+       notes. No third change was bound as a trial.
+     - islands.tsv of ``make compact-eco2``; floorplan, Spare islands
+   * - 46. The number of ``pclk`` spare flops follows from a placement rule and leaves 2 after
+       ECO 2, too few for a change with more APB registers than ECO 2 has.
+     - major
+     - An island takes ``pclk`` if any of its eight nearest flops is on ``pclk``: 4 flops, 2 left
+       after ECO 2, which is ECO 2's own need. A change with more than 2 new APB registers would
+       not fit; this stays open.
+     - islands.tsv (clock column)
+   * - 47. Timing through far spares is unchecked, and binding is by distance, not delay.
+     - major
+     - Measured: the first binding lost 178.8 ps on the root compare, and gates in series with
+       the start's logic are now bound first. Both revisions meet setup with the start's worst
+       path unchanged, which keeps E2 and E3 over 120 ps.
+     - sign-off ``slack`` of both revisions; runs/compact_spares_first.rst
+   * - 48. The documents give no results for the three levels and no sign-off configurations.
+     - major
+     - ``signoff/einbeck_lzp_compact_spares.toml``, ``..._compact_eco1.toml`` and
+       ``..._compact_eco2.toml``, signed off in ``make compact-eco-signoff``.
+     - runs/release_1_2.rst
+   * - 49. The spares level's netlist, chains and clock tree are not the compact derivative's,
+       and the documents did not say how equivalence treats the spare flops.
+     - minor
+     - Reworded. The proofs of the project leave the unused spares out of their copy of the
+       netlist, and the sign-off compares with ``scan_en`` at 0.
+     - the clock check of the level; ``make final-eqcheck`` with ``SPARES=1``
+   * - 50. The selection's box does not lie where the text placed the minimum.
+     - minor
+     - The text gives the box from the placement and no longer names its place.
+     - ``spares:`` lines of the global placement log
+   * - 51. Spare flops are on ungated leaves and the mix has no clock gate. The Late changes text
+       still says that new flops follow their neighbours' leaves.
+     - minor
+     - A register with an enable holds through an AND-OR gate (ECO 2). The specification says
+       which rule applies to the compact stepping.
+     - ``make compact-eco2-eqcheck``
+   * - 52. One low tie drives 51 pins in each island.
+     - minor
+     - No change. Neither Liberty nor the SDC limits fanout, and the sign-off's slew and
+       capacitance checks pass on the tie nets.
+     - sign-off ``electrical`` of the three levels
+   * - 53. The fine grid covers the sites of the two known changes, so binding them does not test
+       a change elsewhere, such as in the builder.
+     - minor
+     - No change. The units with the fine grid are those where late changes are likeliest. A
+       trial change in the builder was not run, and stays open.
+     - none
+   * - 54. Antennas, the meaning of an added-cell limit, and the layers inside the cells are not
+       addressed for a metal-only change.
+     - minor
+     - The sign-off's antenna check runs on each revision. The goals are 0 cells added, removed
+       and moved, and ``base_layers`` compares every cell and the fill. No GDS comparison of the
+       layers inside the cells was run.
+     - sign-off ``antenna``, ``frozen`` and ``goals``
+   * - 55. Spare gates can't be tested and a spare flop captures a constant. The placement hold
+       figure says little about hold after the tree.
+     - note
+     - No change. Hold after the tree is given from the sign-off.
+     - sign-off ``slack``
+   * - 56. After ECO 2 the selection has no majority gate left and the input stage no NOR gate.
+     - major
+     - As finding 45 for the DP engine. A wide AND or OR gate takes the nearer of two groups of
+       spares, so ECO 2's four-input ORs use OR gates as well as NOR gates.
+     - islands.tsv of ``make compact-eco2``
+   * - 57. Only the frozen check had run, on ECO 1.
+     - major
+     - Each level is signed off in ``make compact-eco-signoff``.
+     - runs/release_1_2.rst
+   * - 58. A spare that ECO 2 released and reused appears twice in the binding report.
+     - minor
+     - A gate that a revision takes out is left out of its binding report. The proof of ECO 2's
+       netlist against its RTL covers ``prdata[0]``.
+     - ``make compact-eco2-eqcheck``
+   * - 59. Only design-wide slack is given, so the 120 ps rule for E2 and E3 and the hold path
+       of ECO 2 are not named.
+     - minor
+     - The design-wide setup slack of each revision is over 120 ps, so every E2 and E3 path is.
+       Hold is given from the sign-off at the fast corner.
+     - sign-off ``slack``
+   * - 60. The majority gates of the four compares for ``g_min[3]`` are bound 40 to 78 um away,
+       with unbuffered drivers on long nets.
+     - minor
+     - These are registered paths of a whole cycle. Slew, capacitance and antennas are judged by
+       the sign-off. Binding a ripple chain as one unit was not tried.
+     - sign-off ``electrical`` and ``antenna``
+   * - 61. Registered parts are bound last, but ECO 2's rule lies behind the 500 ps input delay,
+       and FAR3_DROP crosses about 180 um unbuffered.
+     - minor
+     - Judged by the sign-off's slack and electrical checks. No buffer was added to that net.
+     - sign-off ``slack`` and ``electrical``
+   * - 62. The reports give no clock of an island or a bound flop.
+     - minor
+     - islands.tsv gives each island's clock. The crossing of ECO 2's CTRL bit is listed by the
+       bound flop's output net, ``u_ctrl_cdc.transfer_far3_drop_n``.
+     - sign-off ``crossings`` and ``clocks``
+   * - 63. Nothing shows that the bound flops are in scan chains.
+     - minor
+     - They keep the chains of the spares level, and the scan shift check runs through every
+       chain of each revision.
+     - ``make compact-eco1-checks``, ``compact-eco2-checks``
+   * - 64. The mask report can't show that the supply grid below M8 is untouched.
+     - minor
+     - The sign-off's grid and drop checks run on each revision. The report does not separate the
+       supply nets; that stays open.
+     - sign-off ``grid`` and ``ir``
+   * - 65. ECO 2 changes the same 13 masks as ECO 1 for few shapes above M4.
+     - note
+     - No change. A route capped at M5 was not tried.
+     - masks.txt
+   * - 66. The Late changes text, the count of constants and the report of unused start cells do
+       not match the compact revisions.
+     - note
+     - Reworded, and the report names the figure ``start_cells_left_unused``.
+     - eco.txt

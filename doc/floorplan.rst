@@ -347,7 +347,7 @@ metal only. ``make compact-spares`` builds it with the compact derivative's sett
 ``SPARES=1``, which keeps the aisle's rows beside the histograms (below) and lays the islands
 (``flow/spares.tcl``) after the first global placement, before the scan chains are stitched. The
 outline, macros, pins, grid and clock trunk are the compact derivative's. The tree is built again
-and reaches the 79 spare flops too, and the chains are stitched again with them.
+and reaches the 97 spare flops too, and the chains are stitched again with them.
 
 .. image:: images/compact_spares_placement.png
    :width: 600
@@ -368,7 +368,7 @@ picture above), and islands of the coarse grid stand there too.
 Islands
 ~~~~~~~
 
-79 islands of 26 cells stand on the grid of the specification. The boxes of the units with the
+97 islands of 26 cells stand on the grid of the specification. The boxes of the units with the
 fine grid, after the first global placement, are:
 
 .. list-table::
@@ -379,9 +379,9 @@ fine grid, after the first global placement, are:
      - Box of the fine grid (um)
      - Islands on the fine grid
    * - DP engine's selection
-     - ``u_dp`` minimum tree and literal nodes
-     - 165.3 to 207.8 by 0 to 21.0
-     - 5
+     - ``u_dp`` minimum tree, literal nodes and the registers of E1 to E3
+     - 142.2 to 208.5 by 0 to 61.4
+     - 24
    * - APB and control registers
      - ``u_apb``, ``u_ctrl_cdc``, ``u_status_cdc``
      - 0 to 22.6 by 27.4 to 61.9, at the west edge
@@ -389,15 +389,18 @@ fine grid, after the first global placement, are:
    * - input stage
      - ``u_input``
      - 113.5 to 158.5 by 190.2 to 223.3, at the aisle's north end
-     - 12
+     - 11
 
-The 58 islands of the coarse grid fill the band, the aisle and the aisle's north end. The
-placement picture shows each island as a short dark bar of two rows. The flops of the four
-islands at the west edge are on ``pclk`` and join the APB chain, which grows from 98 to 102
-flops; the other 75 join the core chains, which hold 543 flops each. The spares' cells are fixed
+Boxes are in die coordinates, and a box grown past the core's edge is cut by it. The 58 islands
+of the coarse grid fill the band, the aisle and the aisle's north end. No island stands within
+4 um of a memory's pin edge: with islands there, the first route left 11 router violations at the
+windows' pins (runs/compact_spares_first.rst). The flops of four islands, three in the control
+box and one beside it, are on ``pclk`` and join the APB chain, which grows from 98 to 102 flops;
+the other 93 join the core chains, which hold 544 or 545 flops each. The spares' cells are fixed
 before the incremental placement and the tie cells' spreading, so repair and the tree builder
-work around them. At placement the flow reads +187.2 ps of setup and +6.8 ps of hold with ideal
-clocks, against +172.7 ps and +6.7 ps for the derivative without spares.
+work around them. At placement the flow reads +199.7 ps of setup and +6.8 ps of hold with ideal
+clocks, against +172.7 ps and +6.7 ps for the derivative without spares (release run,
+runs/release_1_2.rst).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

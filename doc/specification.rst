@@ -692,6 +692,8 @@ Both changes are made after RTL freeze, each as a patch to the sources (``eco/ec
 ``eco/eco2.patch``) and as a script that changes the routed database of the revision before it
 (``eco/eco1.tcl`` on the base, ``eco/eco2.tcl`` on ECO 1). Neither script moves a cell of its
 start. Each new cell stands at the centre of the pins it reaches and takes the nearest free site.
+On the compact stepping the same scripts bind their gates and flops to spare cells instead
+(Spare cells), so the placement rules of this section apply to the base's revisions only.
 
 ECO 1, longest tie
 ~~~~~~~~~~~~~~~~~~
@@ -873,7 +875,7 @@ Spare cells
 ``einbeck_lzp_compact_spares`` is the compact derivative with spare cells. It is the base layers
 of the stepping that carries the compact block: its synthesized netlist, function, constraints,
 pins, edges, layers, clock pin and outline (278.046 x 223.290 um) are ``einbeck_lzp_compact``'s.
-Its layout differs by the 2,054 spare cells, the rows beside the histograms, the chains that
+Its layout differs by the 2,522 spare cells, the rows beside the histograms, the chains that
 take the spare flops and the clock tree that reaches them, and it is laid out and signed off on
 its own. Its cells and fill stay where they are through every later change of the stepping. ECO 1 and ECO 2 are then
 made on it in metal and via layers only (``einbeck_lzp_compact_eco1`` and
@@ -937,9 +939,9 @@ The two known changes take 130 and 63 cells in the base, 11 of them flops, two o
 42 NOR, 28 NAND, 28 AND and 16 OR gates, 7 AND-OR gates, a buffer and 11 flops, with two
 constants from the islands' ties. ECO 1's seven length compares are its bulk. The plan leaves room for a third change of the same
 size in any unit, so each kind holds at least twice what both changes take of it over the whole
-block, the ``pclk`` flops included. 79 islands hold 2,054 cells: 316 inverters, 158 of each
-two-input gate and of the majority gate, 79 of each other gate and 79 flops, 4 of them on
-``pclk``. Their 223.6 um² are 0.37% of the core: the utilization over cells and macros at
+block, the ``pclk`` flops included. 97 islands hold 2,522 cells: 388 inverters, 194 of each
+two-input gate and of the majority gate, 97 of each other gate and 97 flops, 4 of them on
+``pclk``. Their 274.4 um² are 0.46% of the core: the utilization over cells and macros at
 placement goes from 75.5% to 75.8%. The grid below sets the count; the outline is unchanged, since
 the islands fit it. The spares that each island and unit has left after ECO 2 are in
 doc/floorplan.rst (Spare islands).
@@ -949,13 +951,14 @@ Where
 
 Islands stand on a regular grid over the rows: 20 um apart in both directions over the whole core,
 and 10 um apart over the units where late changes are likeliest, the DP engine's selection (the
-minimum tree and the literal nodes), the APB and control registers (with both clock-domain
-crossings) and the input stage. Each unit's box is the one that holds the middle 90% of its
+minimum tree, the literal nodes and the stages E1 to E3 that feed them), the APB and control
+registers (with both clock-domain crossings) and the input stage. Each unit's box is the one that holds the middle 90% of its
 cells after the first global placement, grown by 10 um on every side. An island takes the nearest
 two rows with room for it within half its grid's pitch of the point, and a point with no room there
-(under a macro, in a channel or at a macro's halo) has no island. Channels and the space under the
-strips hold no rows, so they hold no spares. 58 islands are on the coarse grid, 5 in the
-selection's box, 4 in the control box and 12 in the input stage's. The aisle beside the two
+(under a macro, in a channel, at a macro's halo or within 4 um of a memory's pin edge, whose
+wiring needs the room) has no island. Channels and the space under the strips hold no rows, so
+they hold no spares. 58 islands are on the coarse grid, 24 in the selection's box, 4 in the
+control box and 11 in the input stage's. The aisle beside the two
 histograms holds rows for this level (Floorplan, clocking and power, Spare islands).
 
 Connections
@@ -969,7 +972,7 @@ dont_touch flop stops the tree builder: its clock pin is on the clock port's net
 built, so it is a sink of the ``clk`` or ``pclk`` tree from the start, its scan enable is
 ``scan_en``, and the chains are stitched after the islands are laid, so every spare flop is in a
 scan chain. An island takes ``pclk`` if any of the eight flops nearest to it is on ``pclk``
-(4 islands at the west edge), and ``clk`` otherwise: an APB register can only take a spare of its
+(4 islands, 3 of them in the control box), and ``clk`` otherwise: an APB register can only take a spare of its
 own clock, and those registers are few and gathered at the west edge. A flop that a change puts to
 use keeps its chain, its clock and its place, so the scan shift check counts it. Unlike the base's
 revisions, whose new flops follow a neighbouring register in its clock leaf and chain, a
