@@ -467,10 +467,11 @@ runs/compact_spares_first.rst and runs/release_1_2.rst.
    * - 54. Antennas, the meaning of an added-cell limit, and the layers inside the cells are not
        addressed for a metal-only change.
      - minor
-     - The sign-off's antenna check runs on each revision. The goals are 0 cells added, removed
-       and moved, and ``base_layers`` compares every cell and the fill. No GDS comparison of the
-       layers inside the cells was run.
-     - sign-off ``antenna``, ``frozen`` and ``goals``
+     - The sign-off's antenna check has nothing to judge, since the kit has no antenna rules, so
+       antennas stay unchecked. The goals are 0 cells added, removed and moved, and
+       ``base_layers`` compares every cell and the fill. No GDS comparison of the layers inside the
+       cells was run.
+     - sign-off ``frozen`` and ``goals``
    * - 55. Spare gates can't be tested and a spare flop captures a constant. The placement hold
        figure says little about hold after the tree.
      - note
@@ -499,9 +500,10 @@ runs/compact_spares_first.rst and runs/release_1_2.rst.
    * - 60. The majority gates of the four compares for ``g_min[3]`` are bound 40 to 78 um away,
        with unbuffered drivers on long nets.
      - minor
-     - These are registered paths of a whole cycle. Slew, capacitance and antennas are judged by
-       the sign-off. Binding a ripple chain as one unit was not tried.
-     - sign-off ``electrical`` and ``antenna``
+     - These are registered paths of a whole cycle. Slew and capacitance are judged by the
+       sign-off; antennas are not, since the kit has no antenna rules. Binding a ripple chain as
+       one unit was not tried.
+     - sign-off ``electrical``
    * - 61. Registered parts are bound last, but ECO 2's rule lies behind the 500 ps input delay,
        and FAR3_DROP crosses about 180 um unbuffered.
      - minor

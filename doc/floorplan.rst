@@ -430,3 +430,83 @@ island's unit) and ``masks.txt`` (``eco/masks.py``: the shapes that the change r
 each layer, from the start's and the result's DEF). ``masks.py`` fails if V7, M8, V8 or M9 change.
 ``eco/eco_finish.tcl`` fails the revision if a cell of the start, fill included, is added,
 removed, moved or resized.
+
+Spares left after ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each island counts to the unit that most of the 50 nearest named cells belong to. The release
+run's ECO 2 (``islands.tsv``, runs/release_1_2.rst) leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Islands
+     - Flops left (clock)
+     - Majority
+     - NAND2, NOR2, AND2, OR2
+     - Inverters
+     - Each other kind
+   * - ``u_dp``
+     - 27
+     - 20 (``clk``)
+     - 8 of 54
+     - 54, 54, 54, 46
+     - 59 of 108
+     - 24 to 27
+   * - ``u_huff``
+     - 27
+     - 26 (``clk``)
+     - 54
+     - 54, 54, 50, 54
+     - 105
+     - 26 to 27
+   * - ``u_cost``
+     - 19
+     - 19 (``clk``)
+     - 28 of 38
+     - 38 each
+     - 76
+     - 19
+   * - ``u_input``
+     - 9
+     - 9 (``clk``)
+     - 18
+     - 9, 2, 2, 3 of 18 each
+     - 36
+     - 9
+   * - ``u_sched``
+     - 4
+     - 3 (``clk``)
+     - 8
+     - 6, 3, 6, 4
+     - 13
+     - 3 to 4
+   * - ``u_trace``
+     - 3
+     - 3 (``clk``)
+     - 6
+     - 6, 6, 6, 4
+     - 12
+     - 3
+   * - ``u_status_cdc`` and ``u_apb``, west edge
+     - 4
+     - 2 (``pclk``)
+     - 8
+     - 2, 4, 1, 6
+     - 12
+     - 3 to 4
+   * - ``u_ghist``, ``u_greedy``
+     - 4
+     - 4 (``clk``)
+     - 8
+     - 5, 4, 6, 5
+     - 16
+     - 3 to 4
+
+The whole block keeps at least twice what either change took of every kind, but not in every
+unit. ECO 1 took 46 of the DP engine's 54 majority gates, so a third change with compares of its
+size there would bind most of them in the cost tables and the builder beside it, 20 to 80 um away.
+ECO 2 took 16 of the input stage's 18 NOR gates, 16 of its AND gates and 15 of its OR gates. The two
+``pclk`` flops left take a change with as many new APB registers as ECO 2, no more. These stay open
+(README, release 1.2).

@@ -820,6 +820,104 @@ the feed points of each instance may be 1.25% (8.7 mV) on VDD and 1.10% (7.7 mV)
 224 mA for each instance. ``doc/instance_power.rst`` lists the power of each of its instances that
 this drop rests on.
 
+Compact stepping with spares
+----------------------------
+
+``einbeck_lzp_compact_spares`` is the compact derivative with 97 islands of spare cells, the base
+layers of the stepping that carries the compact block, and ``einbeck_lzp_compact_eco1`` and
+``einbeck_lzp_compact_eco2`` are ECO 1 and ECO 2 made on it in metal and via layers only
+(specification, Spare cells; ``doc/floorplan.rst``, Spare islands). Each is signed off with its own
+configuration (``signoff/einbeck_lzp_compact_spares.toml``, ``..._compact_eco1.toml``,
+``..._compact_eco2.toml``) at the compact derivative's limits, and ``make handoff-compact_spares``,
+``handoff-compact_eco1`` and ``handoff-compact_eco2`` write the base's views of each to
+``build/handoff/<level>/``. The outline, supply pins, pins, their spans and the origin grid are the
+compact derivative's: the PINS section of the spares level's final DEF equals the compact
+derivative's, and the hand-off's scratch top routes into an MY and an R0 instance of each level
+with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Function, ``REVISION``
+     - Masks changed from the stepping's base layers
+   * - ``einbeck_lzp_compact_spares``
+     - base, 0
+     - the base layers themselves: every layer
+   * - ``einbeck_lzp_compact_eco1``
+     - ECO 1, 1
+     - V1 to V6 and M1 to M7; V7, M8, V8 and M9 kept
+   * - ``einbeck_lzp_compact_eco2``
+     - ECO 1 and ECO 2, 2
+     - V1 to V6 and M1 to M7; V7, M8, V8 and M9 kept
+
+The revisions add, remove, move and resize no cell, fill included, and keep the ports, pins, pin
+order, outline and clock tree of the base layers (sign-off ``frozen``). M1 counts as changed
+because the new wires reach the cells' pins on it. The masks are those of ``masks.txt`` in each
+revision's reports, which compares the wiring of the start's and the result's DEF; a revision's
+masks changed from the base layers are those of ECO 1 together with its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Spares
+     - ECO 1
+     - ECO 2
+   * - ``clk`` insertion from the pin, slow corner
+     - 350 ps
+     - 248.6 to 309.6 ps
+     - 248.6 to 309.7 ps
+     - 248.6 to 309.7 ps
+   * - ``clk`` skew, slow corner
+     - 80 ps
+     - 61.0 ps
+     - 61.1 ps
+     - 61.1 ps
+   * - Worst slew in the ``clk`` and ``pclk`` trees, slow corner (estimate)
+     - 100 ps
+     - 85.8 ps, 23.6 ps
+     - 85.8 ps, 23.6 ps
+     - 85.8 ps, 23.7 ps
+   * - Mean ``clk`` arrival at the registers, slow corner
+     -
+     - 275.7 ps
+     - 275.8 ps
+     - 275.8 ps
+   * - Setup slack, ``func``, slow corner
+     - 0 or better
+     - +179.2 ps
+     - +179.2 ps
+     - +179.2 ps
+   * - Hold slack, fast corner
+     - 6 ps (stepping)
+     - +14.0 ps
+     - +13.9 ps
+     - +13.9 ps
+   * - Power on the workload, typical corner (estimate)
+     -
+     - 156.8 mW
+     - 156.9 mW
+     - 156.9 mW
+   * - Block's own drop, VDD and VSS (estimate)
+     - 3% a rail
+     - 1.92%, 1.91%
+     - 1.94%, 1.91%
+     - 1.94%, 1.91%
+   * - Hand-off drop at activity 0.2, VDD and VSS (estimate)
+     -
+     - 2.46%, 2.65%
+     - 2.48%, 2.65%
+     - 2.48%, 2.65%
+
+The figures are from the release 1.2 run (runs/release_1_2.rst): the sign-off, the project's clock
+check, and ``make handoff`` on those layouts. The hold margin meets the 6 ps that a flat top may
+take from a block on this kit. The IR share for the top is as for the compact derivative: if the
+chip holds the path from bump to cell to 3%, the top's drop to each instance's feed points may be
+about 1.1% a rail. The release 1.1 layout's hand-off drop at activity 0.2 read 2.24% and 2.65%
+(``make handoff`` in the release 1.1 checkout).
+
 Open items
 ----------
 

@@ -251,3 +251,43 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,752.3
+   * - compact with spares, first plan, 79 islands, at fafd0c3 (``compact_spares_first.rst``)
+     - GDS; SIGNOFF FAIL on ``record`` alone (no rows yet)
+     - +150.2 sign-off, +137.8 flow
+     - 0
+     - +13.6 fast
+     - 0
+     - 0
+     - 8,907.5
+   * - compact ECO 1 on it, gates bound in the script's order (``compact_spares_first.rst``)
+     - GDS, metal only
+     - -178.8 flow
+     - not read
+     - +16.2 fast
+     - 0
+     - 0
+     - as the start
+   * - compact ECO 1 on it, gates in series bound first (``compact_spares_first.rst``)
+     - GDS, metal only; ``frozen`` pass
+     - +137.8 flow
+     - 0
+     - +16.3 fast
+     - 0
+     - 0
+     - as the start
+   * - compact with spares, 97 islands, trial at e0f5b28 (``compact_spares_first.rst``)
+     - GDS; 11 router violations, then 0 with islands clear of pin edges
+     - +168.4 flow
+     - 0
+     - +15.3 fast
+     - 0
+     - 0
+     - 8,967.8 (flow)
+   * - release 1.2: ``make compact-eco-signoff SIGNOFF_ARGS=--record`` on a clean checkout of deeb37a (``release_1_2.rst``)
+     - GDS; spares, ECO 1 and ECO 2 SIGNOFF PASS, own checks pass
+     - +179.2 sign-off at each level, +168.4 flow
+     - 0
+     - +14.0, +13.9, +13.9 fast, sign-off
+     - 0
+     - 0
+     - 8,967.8, the same in both revisions

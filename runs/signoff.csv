@@ -34,6 +34,60 @@ einbeck_lzp_compact,setup_slack_ns,0.134641
 einbeck_lzp_compact,synth_cells,50512
 einbeck_lzp_compact,timed_endpoints,38474
 einbeck_lzp_compact,wire_length_um,556385
+einbeck_lzp_compact_eco1,bench_block_cycles,2290
+einbeck_lzp_compact_eco1,bench_hold_block_cycles,2512
+einbeck_lzp_compact_eco1,bench_latency_block_cycles,2294
+einbeck_lzp_compact_eco1,bench_tokens_ahead,619
+einbeck_lzp_compact_eco1,cell_area_um2,8967.81
+einbeck_lzp_compact_eco1,core_area_um2,59937.8
+einbeck_lzp_compact_eco1,core_aspect,1.25006
+einbeck_lzp_compact_eco1,die_area_um2,62084.9
+einbeck_lzp_compact_eco1,excepted_endpoints,1770
+einbeck_lzp_compact_eco1,exceptions,16
+einbeck_lzp_compact_eco1,hold_slack_ns,0.013917
+einbeck_lzp_compact_eco1,max_delays_ns,1.25
+einbeck_lzp_compact_eco1,period_ns,1.25
+einbeck_lzp_compact_eco1,power_mw,156.876
+einbeck_lzp_compact_eco1,setup_slack_ns,0.179239
+einbeck_lzp_compact_eco1,synth_cells,50028
+einbeck_lzp_compact_eco1,timed_endpoints,38682
+einbeck_lzp_compact_eco1,wire_length_um,473247
+einbeck_lzp_compact_eco2,bench_block_cycles,2290
+einbeck_lzp_compact_eco2,bench_hold_block_cycles,2512
+einbeck_lzp_compact_eco2,bench_latency_block_cycles,2294
+einbeck_lzp_compact_eco2,bench_tokens_ahead,619
+einbeck_lzp_compact_eco2,cell_area_um2,8967.81
+einbeck_lzp_compact_eco2,core_area_um2,59937.8
+einbeck_lzp_compact_eco2,core_aspect,1.25006
+einbeck_lzp_compact_eco2,die_area_um2,62084.9
+einbeck_lzp_compact_eco2,excepted_endpoints,1780
+einbeck_lzp_compact_eco2,exceptions,16
+einbeck_lzp_compact_eco2,hold_slack_ns,0.013901
+einbeck_lzp_compact_eco2,max_delays_ns,1.25
+einbeck_lzp_compact_eco2,period_ns,1.25
+einbeck_lzp_compact_eco2,power_mw,156.903
+einbeck_lzp_compact_eco2,setup_slack_ns,0.179196
+einbeck_lzp_compact_eco2,synth_cells,48101
+einbeck_lzp_compact_eco2,timed_endpoints,38690
+einbeck_lzp_compact_eco2,wire_length_um,475944
+einbeck_lzp_compact_spares,bench_block_cycles,2290
+einbeck_lzp_compact_spares,bench_hold_block_cycles,2512
+einbeck_lzp_compact_spares,bench_latency_block_cycles,2294
+einbeck_lzp_compact_spares,bench_tokens_ahead,619
+einbeck_lzp_compact_spares,cell_area_um2,8967.81
+einbeck_lzp_compact_spares,core_area_um2,59937.8
+einbeck_lzp_compact_spares,core_aspect,1.25006
+einbeck_lzp_compact_spares,die_area_um2,62084.9
+einbeck_lzp_compact_spares,excepted_endpoints,1770
+einbeck_lzp_compact_spares,exceptions,16
+einbeck_lzp_compact_spares,hold_slack_ns,0.013975
+einbeck_lzp_compact_spares,max_delays_ns,1.25
+einbeck_lzp_compact_spares,period_ns,1.25
+einbeck_lzp_compact_spares,power_mw,156.783
+einbeck_lzp_compact_spares,setup_slack_ns,0.179157
+einbeck_lzp_compact_spares,synth_cells,50512
+einbeck_lzp_compact_spares,timed_endpoints,38668
+einbeck_lzp_compact_spares,wire_length_um,468439
 einbeck_lzp_eco1,bench_block_cycles,2290
 einbeck_lzp_eco1,bench_hold_block_cycles,2512
 einbeck_lzp_eco1,bench_latency_block_cycles,2294

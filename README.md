@@ -8,7 +8,8 @@ pass over the same block. The design is one flat ASAP7 block, `einbeck_lzp`, at 
 slow corner, with the sizing parameter `NUM_CAND` at 6 and 20 SRAM macros. It is handed over in
 three revisions: the base, ECO 1 (the longest match wins an exact cost tie) and ECO 2 (CTRL bit 1,
 FAR3_DROP, drops length-3 matches farther than 4,096). A compact derivative of the base lays out
-the same netlist in 62% of the base's die (release 1.1, below).
+the same netlist in 62% of the base's die (release 1.1, below), and a stepping of it with spare
+cells takes both ECOs as metal-only changes (release 1.2, below).
 
 ![Placed design](doc/images/placement.png)
 
@@ -120,6 +121,60 @@ items). Figures are from the release 1.1 run unless the last column says otherwi
 | Scan shift, four-state reset, layout check | pass | pass, 8,711 flops; pass; pass | own checks |
 | Utilization at the floorplan | | 74.91% (base 45.99%) | layout check |
 
+## Spare cells, metal-only ECOs and release 1.2
+
+`einbeck_lzp_compact_spares` is the compact derivative with 97 islands of spare cells, the base
+layers of the stepping that carries the compact block. Each island holds one fixed mix of 26
+cells (inverters, buffers, two-input gates, AOI and OAI gates, an AND-OR for a mux, XOR and
+XNOR, majority gates, a scan flop and two ties) on a 20 um grid over the rows and a 10 um grid
+over the DP engine's selection and stages, the APB and control registers and the input stage
+(specification, Spare cells). The spare flops are on the clock trees and in the scan chains from
+the start. The aisle beside the histograms, empty in the compact derivative because its 12.5 um
+rows fell under the 14 um cut, keeps its rows with a tap each. `einbeck_lzp_compact_eco1` and
+`einbeck_lzp_compact_eco2` make ECO 1 and ECO 2, with the base revisions' patches, benches and
+function, on it in metal and via layers only: `eco/eco_spares.tcl` binds each gate of the change
+scripts to the nearest free spare of its kind or to a group of spares, gates in series with the
+start's logic first, and routes the touched nets again (`doc/floorplan.rst`, Metal-only changes).
+
+![Spare islands after ECO 2](doc/images/compact_spares_islands.png)
+
+The picture marks each island by how many of its spares the two changes use (248 of 2,328
+gates and flops).
+
+Release 1.2 is commit deeb37a. One `make compact-eco-signoff SIGNOFF_ARGS=--record` on a clean
+checkout of it built the three levels to GDS, gave SIGNOFF PASS at each with every own check
+passing, and proved each final netlist equivalent to its RTL, in 1 h 58 min, with at most 13.8 GB in one process
+(`runs/release_1_2.rst`). Releases 1.0 and 1.1 still build as released: on a clean checkout of
+e0f5b28 the base's, ECO 1's, ECO 2's and the compact derivative's final DEF files equal their
+release runs' byte for byte and their GDS files compare equal (`runs/compact_spares_first.rst`).
+
+Open: after ECO 2 the DP engine keeps 8 of its 54 majority gates and the input stage 2 of its 18
+NOR and AND gates, so a third change of ECO 1's size in the DP engine, or of ECO 2's in the input
+stage, would bind spares of the units beside them; two `pclk` spare flops are left; no third
+change was bound as a trial. DRC is sampled as before, the kit has no antenna rules, and power,
+drop and clock slews rest on typical-only memory views.
+
+| Target | Required | Spares | ECO 1 | ECO 2 | From |
+|---|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | `signoff run` |
+| Die area, core ratio | 80,300 um2, 1.25:1 within 1% | 62,084.9 um2, 1.2501 | same | same | sign-off `goals` |
+| Cells added, removed, moved | 0 | | 0, 0, 0 | 0, 0, 0 | sign-off `frozen` |
+| Kept: base layers, ports, pins, pin order, outline, clock tree | unchanged | | pass | pass | sign-off `frozen` |
+| Masks changed | M8, M9 kept | | V1 to V6, M1 to M7 | V1 to V6, M1 to M7 | `masks.txt` |
+| Setup slack, slow corner | 0 or better | +179.2 ps | +179.2 ps | +179.2 ps | sign-off `slack` |
+| Hold slack, fast corner | +6 ps or better | +14.0 ps | +13.9 ps | +13.9 ps | sign-off `slack` |
+| Shift-mode setup slack, slow corner | 0 or better | +225.7 ps | +225.7 ps | +194.3 ps | sign-off `slack` |
+| Clock insertion, slow corner | 350 ps at most | 248.6 to 309.6 ps | 248.6 to 309.7 ps | 248.6 to 309.7 ps | clock check |
+| Clock skew, slow corner | 80 ps at most | 61.0 ps | 61.1 ps | 61.1 ps | clock check |
+| Slew at every clock-tree pin, slow corner (estimate) | 100 ps at most | 85.8 ps, 23.6 ps | 85.8 ps, 23.6 ps | 85.8 ps, 23.7 ps | clock check |
+| Static IR drop, VDD and VSS (estimate) | 3% a rail | 1.92%, 1.91% | 1.94%, 1.91% | 1.94%, 1.91% | sign-off `ir` |
+| Hand-off drop at activity 0.2 (estimate) | | 2.46%, 2.65% | 2.48%, 2.65% | 2.48%, 2.65% | `make handoff` |
+| Power on the workload (estimate) | | 156.8 mW | 156.9 mW | 156.9 mW | sign-off `power` |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| Equivalence to the RTL | proved | `rtl` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | sign-off; `final-eqcheck`, `compact-eco1-eqcheck`, `compact-eco2-eqcheck` |
+| Coverage; mutants, all and control | 90%; 85%, 70% | 100%; 100%, 95% | 100%; 100%, 100% | 100%; 100%, 95% | sign-off |
+| Scan shift, four-state reset, layout check | pass | pass (8,808 flops), pass, pass | pass, pass | pass, pass | own checks |
+
 ## ECO revisions
 
 Each ECO is a patch to a copy of the sources (`eco/eco1.patch`, `eco/eco2.patch`, RTL and bench)
@@ -175,20 +230,25 @@ later netlist. The sign-off configurations hold the die area as a goal on `die_a
 the macro model test, the reference model's self-test, `signoff run signoff/einbeck_lzp.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks,
 the equivalence check of that netlist against the RTL, the early sign-off on the placed design,
-and the layout check, and then the compact derivative's flow through global placement with its
-checks, early sign-off and layout check. It took 18 minutes on a clean checkout with a sign-off
-running beside it.
+and the layout check, then the compact derivative's flow through global placement with its
+checks, early sign-off and layout check, and the same flow and layout check for the compact
+derivative with spares. It took CI_TIME on a clean checkout.
 
 `make compact` builds the compact derivative to GDS in `build/einbeck_lzp_compact/`, and `make
 compact-signoff` signs it off and runs its own checks (clock check with the 100 ps slew limit,
-scan shift, four-state reset, layout check). `make signoff` signs off the base and both ECO
+scan shift, four-state reset, layout check). `make compact-spares`, `make compact-eco1` and
+`make compact-eco2` build the stepping with spares and its metal-only revisions, and `make
+compact-eco-signoff` signs off all three, runs their own checks and proves their netlists
+(`make final-eqcheck` with the spares settings, `make compact-eco1-eqcheck`, `make
+compact-eco2-eqcheck`); `make spare-picture` draws the islands after ECO 2. `make signoff` signs off the base and both ECO
 revisions in turn. For each it builds the layout
 to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
 shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
 and for the base the layout check. It took 4 h 28 min for all three on a clean checkout, and its
 largest process held 25.2 GB, so run one at a time. `make final-eqcheck`, `make eco1-eqcheck` and
 `make eco2-eqcheck` prove each revision's final netlist equal to its RTL. `make handoff` writes
-the hand-off views of all three revisions and of the compact derivative to
+the hand-off views of all three revisions, of the compact derivative and of its stepping with
+spares and both metal-only revisions to
 `build/handoff/<revision>/` (routed database, DEF,
 GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at the slow and fast corners,
 timing, congestion and IR reports, and a README); `doc/integration.rst` describes them. The
