@@ -935,9 +935,10 @@ Count
 ~~~~~
 
 The two known changes take 130 and 63 cells in the base, 11 of them flops, two of which are on
-``pclk``. Split into the islands' kinds they take 250 spares: 59 inverters, 56 majority gates,
-42 NOR, 28 NAND, 28 AND and 16 OR gates, 7 AND-OR gates, a buffer and 11 flops, with two
-constants from the islands' ties. ECO 1's seven length compares are its bulk. The plan leaves room for a third change of the same
+``pclk``. Split into the islands' kinds they take about 250 spares; as bound in release 1.2 they
+take 248: 59 inverters, 56 majority gates, 34 OR, 31 AND, 29 NOR and 20 NAND gates, 7 AND-OR
+gates, a buffer and 11 flops, with two constants from the islands' ties. ECO 1's seven length
+compares are its bulk. The plan leaves room for a third change of the same
 size in any unit, so each kind holds at least twice what both changes take of it over the whole
 block, the ``pclk`` flops included. 97 islands hold 2,522 cells: 388 inverters, 194 of each
 two-input gate and of the majority gate, 97 of each other gate and 97 flops, 4 of them on
