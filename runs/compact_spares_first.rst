@@ -105,5 +105,5 @@ found each GDS equal to its release run's:
      - 208eb87675983aadabad5df8383fcab8
      - equal
 
-The scripts that changed after e0f5b28 act only with ``SPARES=1`` or ``ECO_SPARES=1``, or in checks
-that write no layout.
+The same build on a clean clone of 3165679, which holds the release 1.2 scripts, gave the same four
+MD5 sums and four equal GDS comparisons (16 min, with CI running beside it).

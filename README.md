@@ -144,9 +144,10 @@ gates and flops).
 Release 1.2 is commit deeb37a. One `make compact-eco-signoff SIGNOFF_ARGS=--record` on a clean
 checkout of it built the three levels to GDS, gave SIGNOFF PASS at each with every own check
 passing, and proved each final netlist equivalent to its RTL, in 1 h 58 min, with at most 13.8 GB in one process
-(`runs/release_1_2.rst`). Releases 1.0 and 1.1 still build as released: on a clean checkout of
-e0f5b28 the base's, ECO 1's, ECO 2's and the compact derivative's final DEF files equal their
-release runs' byte for byte and their GDS files compare equal (`runs/compact_spares_first.rst`).
+(`runs/release_1_2.rst`). Releases 1.0 and 1.1 still build as released: on clean checkouts of
+e0f5b28 and of 3165679 the base's, ECO 1's, ECO 2's and the compact derivative's final DEF files
+equal their release runs' byte for byte and their GDS files compare equal
+(`runs/compact_spares_first.rst`).
 
 Open: after ECO 2 the DP engine keeps 8 of its 54 majority gates and the input stage 2 of its 18
 NOR and AND gates, so a third change of ECO 1's size in the DP engine, or of ECO 2's in the input
@@ -232,7 +233,8 @@ the macro model test, the reference model's self-test, `signoff run signoff/einb
 the equivalence check of that netlist against the RTL, the early sign-off on the placed design,
 and the layout check, then the compact derivative's flow through global placement with its
 checks, early sign-off and layout check, and the same flow and layout check for the compact
-derivative with spares. It took CI_TIME on a clean checkout.
+derivative with spares. It took 13 min 47 s on a clean checkout of 3165679, with a layout build
+running beside it.
 
 `make compact` builds the compact derivative to GDS in `build/einbeck_lzp_compact/`, and `make
 compact-signoff` signs it off and runs its own checks (clock check with the 100 ps slew limit,
