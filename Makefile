@@ -19,7 +19,7 @@ include tools/sim.mk
 # continuous integration: sources, bench and mutants, then the flow through global placement
 test: ci
 
-ci: macro-models model-test
+ci: macro-models model-test unit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
@@ -40,6 +40,15 @@ macro-models:
 model-test:
 	mkdir -p $(BUILD)/sim/model
 	$(SIM) $(SIM_ARGS) -f tests/model/model.f --top lzp_model_tb
+
+# unit benches, and each test of the scheduler's bench
+UNIT_BENCHES := lzp_apb_tb lzp_cost_tb lzp_dp_tb lzp_greedy_tb lzp_hist_tb lzp_trace_tb einbeck_lzp_smoke_tb
+SCHED_TESTS := steady latency stalls backpressure reset stream_end
+
+unit:
+	for bench in $(UNIT_BENCHES); do $(SIM) $(SIM_ARGS) -f tests/unit/$$bench.f --top $$bench || exit 1; done
+	$(SIM) $(SIM_ARGS) -f tests/unit/lzp_huff.f --top lzp_huff_tb
+	for test in $(SCHED_TESTS); do $(SIM) $(SIM_ARGS) -f tests/unit/lzp_sched_tb.f --top lzp_sched_tb +test=$$test || exit 1; done
 
 # whole sign-off of the base and both ECO revisions: each level's layout to GDS, the sign-off
 # command, then the project's own checks; SIGNOFF_ARGS=--record writes the figures to

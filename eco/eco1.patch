@@ -1,5 +1,5 @@
 diff --git a/rtl/lzp_apb.sv b/rtl/lzp_apb.sv
-index de98e5a..e67516d 100644
+index f6647bb..4208e13 100644
 --- a/rtl/lzp_apb.sv
 +++ b/rtl/lzp_apb.sv
 @@ -23,7 +23,7 @@ module lzp_apb (
@@ -448,10 +448,10 @@ index 73a02a3..786043e 100644
          KIND_OVERRUN: begin
            if (rand_percent(70)) begin
 diff --git a/tests/unit/lzp_apb_tb.sv b/tests/unit/lzp_apb_tb.sv
-index 913b859..3ba4875 100644
+index 8be5bff..991421f 100644
 --- a/tests/unit/lzp_apb_tb.sv
 +++ b/tests/unit/lzp_apb_tb.sv
-@@ -316,7 +316,7 @@ module lzp_apb_tb;
+@@ -335,7 +335,7 @@ module lzp_apb_tb;
      check_read(ADDR_CTRL, 32'd0, 1'b0);
      check_read(ADDR_STATUS, 32'h2, 1'b0);
      check_read(ADDR_BLOCKS, 32'd0, 1'b0);
@@ -460,7 +460,7 @@ index 913b859..3ba4875 100644
      apb_idle();
      if (core_enable !== 1'b0) begin
        $display("ERROR: core copy high after reset");
-@@ -350,7 +350,7 @@ module lzp_apb_tb;
+@@ -369,7 +369,7 @@ module lzp_apb_tb;
      check_write(ADDR_REVISION, 32'hffff_ffff, 4'hf, 1'b0);
      check_read(ADDR_STATUS, 32'h2, 1'b0);
      check_read(ADDR_BLOCKS, 32'd0, 1'b0);

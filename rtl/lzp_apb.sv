@@ -83,7 +83,7 @@ module lzp_apb (
       read_value[0] = core_in_reset;
       read_value[1] = status_idle && !core_in_reset;
     end
-    if (hit_blocks) begin
+    if (hit_blocks && !core_in_reset) begin
       read_value = status_blocks;
     end
     if (hit_revision) begin

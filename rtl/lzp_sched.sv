@@ -72,6 +72,8 @@ module lzp_sched
   logic [3:0]  trace_to_copy;
   logic        builder_free;
   logic        cost_waiting;
+  logic        cost_far;
+  logic        final_ready;
   logic        pass_allows_final;
   logic        start_ready;
   logic        cost_go;
@@ -150,6 +152,11 @@ module lzp_sched
   assign builder_free = !huff_busy && (count_cost_start == count_cost_done) && (count_final_start == count_final_done);
   assign cost_waiting = (count_greedy != count_cost_start);
 
+  // The waiting cost build is that of block k + 2 in steady state, and it goes first so that
+  // the next pass does not wait. One of block k + 3 or later follows a short block that ended
+  // a stream, and is not needed before the final build of block k is done.
+  assign cost_far = 4'(count_cost_start - count_final_start) >= 4'd3;
+
   // a block counts as in its pass until its cost build starts
   always_comb begin
     if (in_pass) begin
@@ -162,11 +169,14 @@ module lzp_sched
   // greedy pass k: walk k-2 has read position 0, cost build k-1 has copied its half
   assign start_ready = enable && hist_ready && !block_begin && (count_cost_copy == count_begin) && (pass_to_pos0 <= 4'd1);
 
-  // cost build k: pass k done, builder free, walk k-2 no longer reads cost bank b
-  assign cost_go = cost_waiting && builder_free && (cost_to_dp <= 4'd1);
+  // final build k: traceback k done, builder free, admission by the open pass, and no cost build
+  // waiting unless it is three or more blocks later
+  assign final_ready = (count_tr_done != count_final_start) && builder_free && pass_allows_final;
+  assign final_go = final_ready && (!cost_waiting || cost_far);
 
-  // final build k: traceback k done, no cost build waiting, admission by the open pass
-  assign final_go = (count_tr_done != count_final_start) && builder_free && !cost_waiting && pass_allows_final;
+  // cost build k: pass k done, builder free, walk k-2 no longer reads cost bank b, and no final
+  // build going first
+  assign cost_go = cost_waiting && builder_free && (cost_to_dp <= 4'd1) && !(final_ready && cost_far);
 
   // walk k: cost build k done, walk k-1 done, traceback k-2 done
   assign dp_go = (count_cost_done != count_dp_start) && (count_dp_done == count_dp_start) && (dp_to_trace <= 4'd1);

@@ -34,8 +34,10 @@ module lzp_status_cdc (
     end
   end
 
+  // The reset clears the request while the APB side can still be taking the held copy, so the
+  // copy is loaded again only after the reset.
   always_ff @(posedge clk) begin
-    if (!request && !ack_seen) begin
+    if (rst_n && !request && !ack_seen) begin
       held_idle <= idle;
       held_blocks <= blocks;
     end

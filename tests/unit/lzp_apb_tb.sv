@@ -14,6 +14,7 @@ module lzp_apb_tb;
   // CTRL write to core copy, counted from the APB completion edge, and after both resets have ended
   localparam int CTRL_BOUND_NS = 77;
   localparam int RESET_BOUND_NS = 105;
+  localparam real PCLK_NS = 10.0014;
 
   logic        pclk;
   logic        clk;
@@ -147,6 +148,24 @@ module lzp_apb_tb;
     end
     if (pready && !prst_n) begin
       $display("ERROR: %0t pready in reset", $time);
+      errors++;
+    end
+  end
+
+  // The APB side of the status crossing takes the held copy only after it has stood still for
+  // a pclk period. Its paths are timed to one clk period without hold, so a later change could
+  // be taken half old and half new.
+  realtime held_changed;
+
+  initial held_changed = 0.0;
+
+  always @(u_status_cdc.held_blocks or u_status_cdc.held_idle) begin
+    held_changed = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if (prst_n && !core_in_reset && u_status_cdc.request_seen && !u_status_cdc.ack && ($realtime - held_changed < PCLK_NS)) begin
+      $display("ERROR: %0t status held copy taken %0.3f ns after it changed", $time, $realtime - held_changed);
       errors++;
     end
   end
@@ -413,6 +432,60 @@ module lzp_apb_tb;
       join
       check_settled(target);
     end
+
+    // core resets at their minimum length at random phases of the status rounds, while the core
+    // counts, so that the held copy changes when it is loaded again after the reset
+    for (int i = 0; i < 200; i++) begin
+      core_counting = 1'b1;
+      repeat ($urandom_range(150, 40)) @(negedge clk);
+      core_reset(CORE_RESET_CYCLES + $urandom_range(8));
+      repeat ($urandom_range(6, 1)) @(negedge pclk);
+    end
+    check_settled(ctrl_enable);
+    check_status_frozen();
+
+    // BLOCKS read back to back through a core reset of 8 pclk periods: every read that completes at
+    // least 4 pclk periods after the pin falls, with the pin still low, reads 0, as RESET reads 1
+    for (int i = 0; i < 100; i++) begin
+      realtime fall;
+      int late_reads;
+      core_counting = 1'b1;
+      repeat ($urandom_range(300, 100)) @(negedge clk);
+      core_counting = 1'b0;
+      repeat (30) @(negedge pclk);
+      repeat ($urandom_range(7)) @(negedge clk);
+      late_reads = 0;
+      fork
+        begin
+          @(negedge clk);
+          core_rst_pin = 1'b0;
+          fall = $realtime;
+          repeat (64) @(negedge clk);
+          core_rst_pin = 1'b1;
+        end
+        begin
+          wait (!core_rst_pin);
+          repeat ($urandom_range(2)) @(negedge pclk);
+          while (!core_rst_pin) begin
+            apb_access(1'b0, ($urandom_range(1) == 0) ? ADDR_BLOCKS : ADDR_STATUS, 32'd0, 4'd0, value, error, waits);
+            if (!core_rst_pin && ($realtime - fall >= 4.0 * PCLK_NS)) begin
+              late_reads++;
+              if ((paddr == ADDR_BLOCKS && value !== 32'd0) || (paddr == ADDR_STATUS && value !== 32'h1)) begin
+                $display("ERROR: %0t read %h gave %h %0.2f ns after the core reset fell", $time, paddr, value, $realtime - fall);
+                errors++;
+              end
+            end
+          end
+          apb_idle();
+        end
+      join
+      if (late_reads == 0) begin
+        $display("ERROR: %0t no read completed late in the core reset", $time);
+        errors++;
+      end
+      check_settled(ctrl_enable);
+    end
+    core_counting = 1'b1;
 
     // an access in the first cycle after a core reset ends
     core_reset(CORE_RESET_CYCLES);

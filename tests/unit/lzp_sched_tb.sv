@@ -12,6 +12,9 @@ module lzp_sched_tb;
   localparam int DP_TAIL = 9;
   localparam int TRACE_LATENCY = 6;
 
+  // stream ends after full blocks in test stream_end
+  localparam int STREAM_ENDS [5] = '{16, 8, 1, 150, 600};
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   int   cycle = 0;
@@ -30,6 +33,7 @@ module lzp_sched_tb;
   bit    mid_resets;
   bit    long_stalls;
   int    cost_cycles;
+  int    plan [$];
 
   always #0.625 clk = ~clk;
 
@@ -151,6 +155,9 @@ module lzp_sched_tb;
   assign last_fire = fire && (position == current_len - 1);
 
   function automatic int plan_length();
+    if (plan.size() > 0) begin
+      return plan.pop_front();
+    end
     if (short_blocks && (($urandom % 4) == 0)) begin
       return random_range(1, BLOCK_POSITIONS);
     end
@@ -441,6 +448,8 @@ module lzp_sched_tb;
   int dp_ready_cycles;
   int tr_ready_cycles;
   int latency_max;
+  int begin_cycles [$];
+  int latencies [$];
 
   task automatic fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -466,6 +475,8 @@ module lzp_sched_tb;
       greedy_len_seen.delete();
       greedy_last_seen.delete();
       completions.delete();
+      begin_cycles.delete();
+      latencies.delete();
       ready_was = 1'b0;
       admit_before = 1'b0;
       cost_ready_cycles = 0;
@@ -483,12 +494,13 @@ module lzp_sched_tb;
       if (beats_allowed !== (n_eob_sent > n_final_done)) fail($sformatf("beats_allowed %b with %0d end-of-block tokens sent and %0d final builds done", beats_allowed, n_eob_sent, n_final_done));
 
       // admission as the scheduler sees this cycle, checked against the next cycle's start
-      admit_now = (n_greedy == n_cost_start) && (in_pass ? ((accepted < 12'(BLOCK_POSITIONS - FINAL_CYCLES)) || stalled) : (n_begin == n_greedy));
+      admit_now = ((n_greedy == n_cost_start) || (n_cost_start - n_final_start >= 3)) && (in_pass ? ((accepted < 12'(BLOCK_POSITIONS - FINAL_CYCLES)) || stalled) : (n_begin == n_greedy));
 
       // pass of block k
       if (block_begin) begin
         if (n_dp_pos0 < n_begin - 1) fail($sformatf("pass %0d began before walk %0d read position 0", n_begin, n_begin - 2));
         if (n_cost_copy < n_begin) fail($sformatf("pass %0d began before cost build %0d copied", n_begin, n_begin - 1));
+        begin_cycles.push_back(cycle);
         n_begin++;
       end
       if (fire && (greedy_parity != 1'(n_greedy % 2))) fail($sformatf("greedy parity %0d in pass %0d", greedy_parity, n_greedy));
@@ -524,6 +536,7 @@ module lzp_sched_tb;
         n_final_done++;
         total_done++;
         completions.push_back(cycle);
+        latencies.push_back(cycle - begin_cycles[n_final_done - 1]);
       end
 
       // walk
@@ -643,6 +656,16 @@ module lzp_sched_tb;
         long_stalls = 1'b1;
         target_blocks = 20;
       end
+      "stream_end": begin
+        // full blocks, then a stream end of a few positions and a new stream
+        if (cost_cycles == 0) cost_cycles = 400;
+        foreach (STREAM_ENDS[index]) begin
+          repeat (4) plan.push_back(BLOCK_POSITIONS);
+          plan.push_back(STREAM_ENDS[index]);
+        end
+        repeat (4) plan.push_back(BLOCK_POSITIONS);
+        target_blocks = plan.size();
+      end
       "reset": begin
         short_blocks = 1'b1;
         output_stalls = 1'b1;
@@ -702,6 +725,14 @@ module lzp_sched_tb;
       if ((interval_min != SPACING) || (interval_max != SPACING)) fail("steady-state interval is not the block spacing");
       if (cost_wait_max > 2) fail("cost build waited");
       $display("FIGURE block_cycles %0d", interval_max);
+    end
+    // no block completes later after its first position than block 0, whose final build
+    // follows the cost build of block 2 as in steady state
+    if (test_name == "stream_end") begin
+      foreach (latencies[index]) begin
+        if (latencies[index] > latencies[0]) fail($sformatf("block %0d of %0d positions completed %0d cycles after its first position, block 0 after %0d",
+                                                            index, greedy_len_seen[index], latencies[index], latencies[0]));
+      end
     end
     if (test_name == "latency") begin
       if (cost_wait_max > 2) fail("cost build waited for a final build");
