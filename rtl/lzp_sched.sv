@@ -157,12 +157,13 @@ module lzp_sched
   // a stream, and is not needed before the final build of block k is done.
   assign cost_far = 4'(count_cost_start - count_final_start) >= 4'd3;
 
-  // a block counts as in its pass until its cost build starts
+  // a block counts as in its pass until its cost build starts, unless it is three or more blocks
+  // after the final build, whose cost build then waits for it
   always_comb begin
     if (in_pass) begin
       pass_allows_final = (accepted < 12'(FINAL_ADMIT_LIMIT)) || stalled;
     end else begin
-      pass_allows_final = (count_begin == count_greedy);
+      pass_allows_final = (count_begin == count_greedy) || (4'(count_greedy - count_final_start) >= 4'd3);
     end
   end
 

@@ -13,7 +13,7 @@ module lzp_sched_tb;
   localparam int TRACE_LATENCY = 6;
 
   // stream ends after full blocks in test stream_end
-  localparam int STREAM_ENDS [5] = '{16, 8, 1, 150, 600};
+  localparam int STREAM_ENDS [6] = '{16, 8, 1, 150, 163, 600};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -34,6 +34,8 @@ module lzp_sched_tb;
   bit    long_stalls;
   int    cost_cycles;
   int    plan [$];
+  int    plan_index;
+  int    stream_end;
 
   always #0.625 clk = ~clk;
 
@@ -154,9 +156,10 @@ module lzp_sched_tb;
 
   assign last_fire = fire && (position == current_len - 1);
 
+  // a planned length is taken when its block starts, and the reset cycles only look at it
   function automatic int plan_length();
-    if (plan.size() > 0) begin
-      return plan.pop_front();
+    if (plan_index < plan.size()) begin
+      return plan[plan_index];
     end
     if (short_blocks && (($urandom % 4) == 0)) begin
       return random_range(1, BLOCK_POSITIONS);
@@ -232,6 +235,7 @@ module lzp_sched_tb;
         end
         accepted <= 12'(position + 1);
         if (last_fire) begin
+          plan_index = plan_index + 1;
           current_len <= plan_length();
           position <= 0;
           pass_active <= 1'b0;
@@ -494,7 +498,7 @@ module lzp_sched_tb;
       if (beats_allowed !== (n_eob_sent > n_final_done)) fail($sformatf("beats_allowed %b with %0d end-of-block tokens sent and %0d final builds done", beats_allowed, n_eob_sent, n_final_done));
 
       // admission as the scheduler sees this cycle, checked against the next cycle's start
-      admit_now = ((n_greedy == n_cost_start) || (n_cost_start - n_final_start >= 3)) && (in_pass ? ((accepted < 12'(BLOCK_POSITIONS - FINAL_CYCLES)) || stalled) : (n_begin == n_greedy));
+      admit_now = ((n_greedy == n_cost_start) || (n_cost_start - n_final_start >= 3)) && (in_pass ? ((accepted < 12'(BLOCK_POSITIONS - FINAL_CYCLES)) || stalled) : ((n_begin == n_greedy) || (n_greedy - n_final_start >= 3)));
 
       // pass of block k
       if (block_begin) begin
@@ -659,9 +663,14 @@ module lzp_sched_tb;
       "stream_end": begin
         // full blocks, then a stream end of a few positions and a new stream
         if (cost_cycles == 0) cost_cycles = 400;
-        foreach (STREAM_ENDS[index]) begin
+        if ($value$plusargs("end=%d", stream_end)) begin
           repeat (4) plan.push_back(BLOCK_POSITIONS);
-          plan.push_back(STREAM_ENDS[index]);
+          plan.push_back(stream_end);
+        end else begin
+          foreach (STREAM_ENDS[index]) begin
+            repeat (4) plan.push_back(BLOCK_POSITIONS);
+            plan.push_back(STREAM_ENDS[index]);
+          end
         end
         repeat (4) plan.push_back(BLOCK_POSITIONS);
         target_blocks = plan.size();
