@@ -45,8 +45,9 @@ puts "clock: [dict size $macro_clock_pins] memories on clk"
 
 # trunk: a buffer at the pin drives one at the centre of the south band and one at the south
 # end of the aisle. The first drives the tap of the south band and the two clock gates of the
-# cost tables, the second the tap of the aisle, halfway up the aisle. With one buffer for the
-# whole trunk its far ends saw 180 to 240 ps of slew. The trunk and tree buffers are SLVT: in
+# cost tables, the second the aisle's tree. With one buffer for the whole trunk its far ends saw
+# 180 to 240 ps of slew. A tap buffer halfway up the aisle, ahead of the tree builder's own root
+# buffer 30 um from it, added 46 ps, and the base's aisle reached 349 ps; without it 325 ps. The trunk and tree buffers are SLVT: in
 # LVT the routed tree reached 365 ps at the windows' clock pins, over the 350 ps limit, and a
 # few hundred buffers leave the SLVT share far under its limit. The strips' own buffers stay
 # LVT, since in SLVT the strips came 87 ps before the latest register.
@@ -97,26 +98,20 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [in_microns [$pin_box yMin]]
 set root_net [clock_net clock_trunk_root]
 set south_net [clock_net clock_trunk_south]
-set aisle_trunk_net [clock_net clock_trunk_aisle]
 set aisle_net [clock_net clock_tap_aisle]
 clock_buffer clock_trunk_root_buffer $trunk_master [expr {$core_left + 1.0}] $pin_y $clock_net $root_net
-set trunk_nets [list clk clock_trunk_root clock_trunk_south clock_trunk_aisle]
+set trunk_nets [list clk clock_trunk_root clock_trunk_south]
 
-# The base's trunk drives both branches from the pin's buffer, and its aisle buffer saw 176 ps
-# of slew at the slow corner. The compact outline, whose clock nets stay within 100 ps, gets a
-# repeater halfway from the pin's buffer to the band centre. The base keeps its tree, which the
-# ECO revisions build on.
-set branch_net $root_net
-if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
-  set branch_net [clock_net clock_trunk_band]
-  set band_x [expr {($core_left + 1.0 + $centre_x) / 2}]
-  set band_y [expr {($pin_y + ($core_bottom + $strip_bottom) / 2) / 2}]
-  clock_buffer clock_trunk_band_buffer $trunk_master $band_x $band_y $root_net $branch_net
-  lappend trunk_nets clock_trunk_band
-}
+# A repeater halfway from the pin's buffer to the band centre drives both branches. Driven from
+# the pin's buffer alone, the base's aisle buffer saw 176 to 184 ps of slew at the slow corner and
+# its latest memory clock pin came within 7 ps of the 350 ps limit.
+set branch_net [clock_net clock_trunk_band]
+set band_x [expr {($core_left + 1.0 + $centre_x) / 2}]
+set band_y [expr {($pin_y + ($core_bottom + $strip_bottom) / 2) / 2}]
+clock_buffer clock_trunk_band_buffer $trunk_master $band_x $band_y $root_net $branch_net
+lappend trunk_nets clock_trunk_band
 clock_buffer clock_trunk_centre_buffer $south_trunk_master $centre_x [expr {($core_bottom + $strip_bottom) / 2}] $branch_net $south_net
-clock_buffer clock_trunk_aisle_buffer $trunk_master $centre_x $strip_bottom $branch_net $aisle_trunk_net
-clock_buffer clock_tap_aisle_buffer $trunk_master $centre_x [expr {($strip_bottom + $core_top) / 2}] $aisle_trunk_net $aisle_net
+clock_buffer clock_trunk_aisle_buffer $trunk_master $centre_x $strip_bottom $branch_net $aisle_net
 foreach term $gate_pins {
   $term disconnect
   $term connect $south_net
@@ -142,7 +137,10 @@ proc nearest_site {x y width} {
   return $best
 }
 
-set memory_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# The tree builder balances a memory buffer's input with the registers, so the memory's clock pin
+# comes one buffer delay after them. In LVT that delay was 33 ps, and the base's latest memory
+# reached 351 ps, so the memory buffers are SLVT.
+set memory_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set memory_index 0
 dict for {name terms} $macro_clock_pins {
   set sum_x 0
