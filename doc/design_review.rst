@@ -53,7 +53,9 @@ and in ``make compact-signoff``.
      - major
      - A block counts as in its pass until its cost build starts. The threshold is 1,588
        positions, and a final build is also admitted after 32 cycles without input.
-     - latency, with source latencies of 1 to 20 cycles (``latency_block_cycles`` 2,294).
+     - latency, seven full blocks whose source raises ``cand_valid`` 1, 20, 9, 2, 15, 8 and 12
+       cycles after ``cand_ready`` rises, in which the longest interval between completions from the
+       third block on is 2,294 cycles (``latency_block_cycles``).
        long_stall, with a 5,000-cycle input stall within 400 positions of a block end, which
        checks that every earlier block completes during the stall.
    * - 5. A candidate ending exactly at the block end took cost[n] from the window, which holds
@@ -533,3 +535,43 @@ runs/compact_spares_first.rst and runs/release_1_2.rst.
      - note
      - Reworded, and the report names the figure ``start_cells_left_unused``.
      - eco.txt
+
+Findings 67 to 69 are faults of the RTL that a reading of the Interface chapter against the design
+at its ports found after release 1.2. Each is mended at its cause in the RTL and has a unit-bench
+test that failed before the mend (``make unit``). Every level was laid out again on the mended
+RTL (runs/mend_ports.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 34 23
+
+   * - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - 67. With BLOCKS at N > 0 and ``rst_n`` held low for 8 ``pclk`` periods, a BLOCKS read that
+       completed 4.0 to 4.2 ``pclk`` periods after the fall returned N, while STATUS read RESET set.
+       The read multiplexer masked IDLE with the synchronized core reset but not BLOCKS, whose APB
+       copy is cleared one edge later.
+     - major
+     - BLOCKS is masked with the synchronized core reset in the read multiplexer, as IDLE is.
+     - register-file unit bench, back-to-back BLOCKS and STATUS reads through 100 core resets
+       (3 to 5 old counts a seed before the mend)
+   * - 68. A core reset cleared the status request, and the held copy was loaded again in the next
+       ``clk`` cycle while the APB side could still take it, 0.9 ns later in one case, against the
+       1,250 ps max_delay of those paths. A torn count could stay readable for two ``pclk``
+       periods.
+     - major
+     - The core side loads the held copy only outside its reset. The CTRL crossing's reload after
+       an APB reset comes one ``pclk`` period after its request falls, long after the core's last
+       load, and is left as it is (specification, CTRL crossing).
+     - register-file unit bench, a monitor of the held copy's age at every load of the APB copy and
+       200 core resets at random phases of the status rounds
+   * - 69. Four full blocks, then a stream end of 16 positions and a new stream: cost build 4 took
+       the builder before final build 1, whose block completed 7,899 cycles after its first
+       position instead of 7,497, and two full blocks completed 2,692 cycles apart.
+     - major
+     - A waiting final build goes ahead of a waiting cost build of a block three or more later.
+       In steady state the competing cost build is that of block k + 2 and keeps its priority.
+     - scheduler unit bench, test stream_end (stream ends of 16, 8, 1, 150 and 600 positions);
+       every top-level bench run at unchanged figures (``block_cycles`` 2,290, ``tokens_ahead`` 619)

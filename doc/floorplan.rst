@@ -58,8 +58,9 @@ the windows, at the aisle's south end, where the greedy pass and the traceback c
 the builder reads them: the greedy histogram lower, pins west, and the final histogram above it,
 pins east. Side by side they left the choice strips under 30 um of aisle to face. The builder
 stands around its two work memories to the west of the windows, with the code-length output stage
-at the south edge below it. The cost banks, stages D3 and D4, the traceback and the token output
-stage gather at the aisle's foot, between the choice strips' read ports and the windows.
+at the south edge below it. The cost banks fill the band between the builder and the west windows,
+and the traceback and the token output stage gather at the aisle's foot, between the choice strips'
+read ports and the windows.
 
 The register picture (``doc/images/units.png``, from ``flow/unit_picture.py``) shows that the
 south band east of the windows stays nearly empty. No unit is drawn there by its connections.
@@ -67,7 +68,7 @@ The band's size is set by the strips' height, not by the logic. Its 36,000 um² 
 8,700 um² of cells after the tree and repair, so about three quarters of it would stay empty in any
 arrangement. The builder, the largest unit, is tied to its work memories, to both histograms and to
 the cost banks, and the traceback to the choice strips. Moving either east would lengthen those
-paths and the clock trunk from the southwest corner, whose insertion delay is within 7 ps of its
+paths and the clock trunk from the southwest corner, whose insertion delay is 17 ps inside its
 limit. The east part of the band keeps its taps and fill cells, and it is free for ECO spares.
 
 Blockages and density
@@ -131,15 +132,17 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner, where the engine's clock spine ends. A trunk of large
-buffers runs on M6 along the south band to its centre, and on M7 up the aisle to its north end.
-From the trunk's north end, branches run on M6 over the strips to their clock pins along the north
-edge, and from the band centre east and west along the band. The tree builder works below the
-trunk's taps. Each macro's clock pins have a buffer of their own beside the macro, and the tree
-builder balances that buffer's input with the registers of its region. The longest path from the pin
-runs to the clock pin of the outermost candidate strip, about half the core width along the band,
-the core height up the aisle and half the width again over the strips, or about 630 um for the
-core of 349 x 279 um. The registers' insertion delay is set mostly by the trunk: about 150 ps from
-the pin to the taps, then four levels of the tree builder's buffers.
+buffers runs on M6 from the pin's buffer to a repeater halfway to the band centre, which drives a
+buffer at the band centre and one at the aisle's foot. The band's buffer drives the band's tap and
+the cost tables' two clock gates. The aisle's buffer drives the aisle's tree directly, which the
+tree builder runs up the aisle and over the strips to their clock pins along the north edge. Each
+macro's clock pins have a buffer of their own beside the macro, and the tree builder balances that
+buffer's input with the registers of its region, so the memory buffers are SLVT to keep the
+memories close behind the registers. The longest path from the pin runs to the clock pin of the
+outermost candidate strip, about half the core width along the band, the core height up the aisle
+and half the width again over the strips, or about 630 um for the core of 349 x 279 um. The trunk
+reaches the aisle's foot about 100 ps after the pin, and the tree builder's buffers take the
+registers to 318 to 333 ps.
 
 The targets are 80 ps of skew and 350 ps of insertion delay from the pin, at the slow corner, over
 every register and macro clock pin of ``clk``. The project's own clock script measures both on the
@@ -273,10 +276,7 @@ the builder and the aisle. Timing is met with that placement (runs/compact_first
 Clock
 ~~~~~
 
-The trunk is the base's with one repeater more. The base's pin buffer drives both branches, the
-band centre and the aisle's foot, over about 280 um of wire, and its aisle buffer input saw 176 ps
-of slew at the slow corner. In the derivative the pin buffer drives a repeater halfway to the band
-centre (``clock_trunk_band_buffer``), which drives the centre and aisle buffers. Each gate of the
+The trunk is the base's. Each gate of the
 cost tables moves to the centre of its 1,260 registers before the trees are built, since the
 placer puts the tables up to 150 um from their gates, and the gated trees came 70 ps after the
 rest of the band. The derivative holds every pin of the ``clk`` and ``pclk`` trees to 100 ps of
@@ -291,23 +291,23 @@ slew at the slow corner, which its own clock check measures (``CLOCK_SLEW_LIMIT_
      - Compact derivative
    * - Insertion delay of ``clk``
      - 350 ps
-     - 283.5 to 343.1 ps
-     - 248.3 to 315.9 ps
+     - 270.3 to 333.4 ps
+     - 225.7 to 299.0 ps
    * - Skew of ``clk``
      - 80 ps
-     - 59.6 ps
-     - 67.7 ps
+     - 63.2 ps
+     - 73.3 ps
    * - Worst slew in the ``clk`` tree
      - 100 ps (derivative)
-     - 176 ps at ``clock_trunk_aisle_buffer/A``
-     - 86.9 ps at the clock pin of candidate strip 0.0
+     - 91.0 ps at the clock pin of candidate strip 0.0
+     - 82.4 ps at the clock pin of candidate strip 0.0
 
-The base's figures are from runs/release_1_0.rst, the derivative's from the release 1.1 run
-(runs/release_1_1.rst).
-The margin to the insertion limit grows from 6.9 ps to 34.1 ps. The worst slew is at the clock
+The figures are from ``make clock-check`` on the layouts of runs/mend_ports.rst. The margin to the
+insertion limit is 16.6 ps in the base and 51.0 ps in the derivative. The worst slew is at the clock
 pin of the outermost west strip, whose buffer stands at the aisle's north end, since the channels
 hold no rows. It rests on the memories' typical-only pin load, so it is an estimate. The ``pclk``
-tree's worst slew is 23.4 ps. The check reads both trees at both corners in both modes.
+tree's worst slew is 25.0 ps in the base and 21.1 ps in the derivative. The check reads both trees
+at both corners in both modes.
 
 Power grid
 ~~~~~~~~~~

@@ -336,11 +336,15 @@ The block assumes that each input is driven by a ``BUFx4_ASAP7_75t_R`` and that 
   more than 5 fF, buffering near the pin where its wire is longer,
 * keep ``scan_mode`` and ``scan_en`` low in functional operation.
 
-Every input is registered directly behind its pin, and every output comes from a flop. The block's
-worst setup path at sign-off runs from ``cand_valid`` into the candidate register, with +170.7 ps
-(runs/signoff_six.rst). With the flow's extraction the worst input path has +166.9 ps and the
-worst output path (``tok_data[7]``) +268.7 ps (runs/signoff_six.rst, Route). This slack belongs to
-the block, and the top's share is the input or output delay alone.
+Every input is registered directly behind its pin, and every output comes from a flop, except as the
+Interface chapter lists under Ports: ``tok_ready`` and ``clen_ready`` drive flop enables,
+``cand_valid`` and ``cand_data[152]`` pass the acceptance logic, ECO 2's CTRL bit 1 loads from
+``pwdata[1]``, and ``cand_ready`` and ``pready`` are gated by the synchronized resets. The budgets
+above hold for these paths too. The block's worst setup path at sign-off runs from ``cand_valid``
+into the candidate register, with +170.7 ps (runs/signoff_six.rst). With the flow's extraction the
+worst input path has +166.9 ps and the worst output path (``tok_data[7]``) +268.7 ps
+(runs/signoff_six.rst, Route). This slack belongs to the block, and the top's share is the input or
+output delay alone.
 
 Resets
 ------
@@ -385,7 +389,7 @@ logic behind it is in reset.
    * - ``pready``
      - unaffected
      - low from the second ``pclk`` edge that samples the pin low to the second that samples it
-       high
+       high, and an access in flight then completes as the Interface chapter gives (Resets)
    * - CTRL
      - kept, and sent to the core again after the reset
      - cleared, so no block starts until ENABLE is written again
@@ -506,8 +510,9 @@ output flops. The word formats are given in the Interface chapter.
 Blocks leave both streams in the order in which their first positions were accepted. Every token
 of a block, its end-of-block token included, is transferred before the block's first code-length
 beat is offered, and each block sends exactly 20 beats. The tokens of block k + 1 start before the
-code lengths of block k. With the input at full rate and both streams ready, at most B = 900 tokens
-of block k + 1 are transferred up to and including the cycle of block k's last beat.
+code lengths of block k. With the input at full rate, both streams ready and blocks k and k + 1 of
+2,048 positions each, at most B = 900 tokens of block k + 1 are transferred up to and including the
+cycle of block k's last beat. After a shorter block k more tokens of block k + 1 can come ahead.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +523,7 @@ of block k + 1 are transferred up to and including the cycle of block k's last b
    * - Tokens of a block, end-of-block token included
      - at most 2,049 (a block of 2,048 literals)
      - Interface chapter
-   * - Tokens of block k + 1 ahead of block k's last beat, bound B
+   * - Tokens of block k + 1 ahead of block k's last beat, bound B, full blocks k and k + 1
      - 900
      - Interface chapter
    * - The same, by the schedule
@@ -541,11 +546,12 @@ of block k + 1 are transferred up to and including the cycle of block k's last b
      - 2,512 cycles
      - runs/signoff.csv
 
-A packer that writes each block's code lengths before its data holds a block's tokens until its
-code lengths arrive. To keep the block at 2,290 cycles it must take up to 2,049 + 900 = 2,949
-tokens (94,368 bits) without waiting, and then the 20 beats. It may stop taking tokens after B,
-and the block then only slows down. When ``clen_ready`` or the input stalls, tokens of later blocks
-can precede a block's code lengths by more than B, and no data are lost.
+A packer that writes each block's code lengths before its data holds a block's tokens until its code
+lengths arrive. To keep full blocks at 2,290 cycles it must take up to 2,049 + 900 = 2,949 tokens
+(94,368 bits) without waiting, and then the 20 beats. It may stop taking tokens after B in every
+case, also after a shorter block, and the blocks then only slow down. When ``clen_ready`` or the
+input stalls, tokens of later blocks can precede a block's code lengths by more than B, and no data
+are lost.
 
 Power
 -----
@@ -944,8 +950,8 @@ Open items
   at each corner.
 * The compact derivative's hold slack at the fast corner is +4.1 ps, against +11.4 ps for the
   base. The layout fills 75% of its core, and the builder spills into the aisle above the
-  histograms, so a change to it has little room. Its DRC ran on two samples of 129 of the die's 644 windows
-(the release run's and one drawn with ``--seed 2``), both clean.
+  histograms, so a change to it has little room. Its DRC ran on two samples of 129 of the die's
+  644 windows (the release run's and one drawn with ``--seed 2``), both clean.
 * The compact derivative's clock-slew limit of 100 ps is its own, read by the clock check with the
   memories' typical-only pin loads, so the worst figure (86.9 ps) is an estimate.
 * The sign-off's ``rtl`` check leaves the same 16 registers to random cycles on the compact

@@ -12,9 +12,14 @@ Ports
 
 Input budgets are the input delay outside the block, output budgets the output delay outside the
 block, both counted from the mean clock arrival at the registers. Every input is registered
-directly behind its pin, and every output comes straight from a flop, except that ``tok_ready`` and
-``clen_ready`` drive only the enables of their output flops, and ``cand_ready`` and ``pready`` are
-flops ANDed with their domain's synchronized reset.
+directly behind its pin, and every output comes straight from a flop, with these exceptions.
+
+* ``tok_ready`` and ``clen_ready`` drive only the enables of their output flops.
+* ``cand_valid`` and the stream-last bit ``cand_data[152]`` pass the acceptance logic into the flops
+  of ``cand_ready``, the pass state and its counts, and ``cand_valid`` also into the enables of the
+  word register behind the pins.
+* On ECO 2, ``pwdata[1]`` loads CTRL bit 1 directly.
+* ``cand_ready`` and ``pready`` are flops ANDed with their domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +204,8 @@ Bits          Field
 159:153       reserved, ignored
 ============  ===========================================================================
 
-Candidate i occupies bits 8 + 24i + 23 to 8 + 24i, with these fields.
+Candidate i occupies bits 8 + 24i + 23 to 8 + 24i, with these fields. With ``NUM_CAND`` below 6,
+candidates ``NUM_CAND`` to 5 are ignored.
 
 ============  ===========================================================================
 Field bits    Field
@@ -255,17 +261,21 @@ Ordering and throughput
 * Every token of a block, its end-of-block token included, is transferred before the block's first
   code-length beat is offered.
 * The tokens of block k + 1 start before the code lengths of block k. With the input at full rate
-  (``cand_valid`` high in every cycle) and both output streams ready, at most B = 900 tokens of
-  block k + 1 are transferred up to and including the cycle of block k's last code-length beat. The
-  receiver must take that many without waiting for the code lengths. The schedule gives at most
-  619, and B keeps a margin above that figure. It may stop taking tokens after B, and the design then only slows
-  down, because no final build waits for the next block's tokens.
+  (``cand_valid`` high in every cycle), both output streams ready and blocks k and k + 1 of 2,048
+  positions each, at most B = 900 tokens of block k + 1 are transferred up to and including the
+  cycle of block k's last code-length beat. The receiver must take that many without waiting for
+  the code lengths. The schedule gives at most 619, and B keeps a margin above that figure. After a
+  shorter block k, more tokens of block k + 1 can come ahead. The receiver may stop taking tokens
+  after B in every case, and the design then only slows down, because no final build waits for the
+  next block's tokens.
 * When ``clen_ready`` or the input stalls, tokens of later blocks can precede a block's code lengths
   by more than B, and the order between the two streams is then free apart from the rule above.
 * The first position of a block is accepted at least 2,290 cycles after the first position of the
-  previous block. With the input at full rate and both outputs ready, blocks complete exactly 2,290
-  cycles apart, within the limit of 2,300 cycles between consecutive completions. A block completes
-  when its last code-length beat is transferred.
+  previous block, unless a core reset lies between them. With the input at full rate, both outputs
+  ready and ENABLE set, no block completes later than 7,497 cycles after its first position is
+  accepted, and full blocks complete exactly 2,290 cycles apart, within the limit of 2,300. A block
+  of fewer than 2,048 positions, and the block two before it, can complete earlier, so the interval
+  after each is then longer. A block completes when its last code-length beat is transferred.
 
 Registers
 ---------
@@ -302,10 +312,12 @@ Registers
 
 Every access has one wait state. ``pready`` is low in the first cycle of the access phase and high
 in the second, and a write takes effect at the edge that completes the access. ``prdata`` and
-``pslverr`` are 0 whenever ``pready`` is low. A write to CTRL changes bits 7 to 0 only when
-``pstrb[0]`` is set, and the other strobes have no effect. Writes to STATUS, BLOCKS and REVISION
-change nothing and answer without PSLVERR. An access to any other offset, misaligned ones
-included, reads 0, changes nothing and answers with PSLVERR. ``pprot`` is ignored.
+``pslverr`` are 0 whenever ``pready`` is low, except in the cycle that A1 of an APB reset starts
+(Resets), when they can still hold the answer to an access that the reset cuts off. A write to CTRL
+changes bits 7 to 0 only when ``pstrb[0]`` is set, and the other strobes have no effect. Writes to
+STATUS, BLOCKS and REVISION change nothing and answer without PSLVERR. An access to any other
+offset, misaligned ones included, reads 0, changes nothing and answers with PSLVERR. ``pprot`` is
+ignored.
 
 ENABLE lets new blocks start. A pass that is open when ENABLE falls runs to the end of its block,
 and every block in flight completes. FAR3_DROP applies the far length-3 rule of ECO 2 to every block
@@ -352,7 +364,7 @@ edge starts, so no transfer happens at the following edge.
      - unaffected
    * - ``pready``
      - unaffected
-     - low from A1 until R1, then as for any access
+     - low from A1 until R1, then as for any access, and see below for an access in flight
    * - STATUS, BLOCKS
      - as above
      - as above
@@ -369,8 +381,8 @@ edge starts, so no transfer happens at the following edge.
 A position accepted at A1, and a token or beat transferred at A2, belong to dropped blocks. The
 receiver must discard a block whose end-of-block token or twentieth beat has not arrived when it
 sees the core reset, and the next token after the reset starts a new block. An access that is in its
-access phase when the APB reset ends completes like any other, with ``pready`` high in its second
-cycle after R1.
+access phase when the APB reset ends has ``pready`` low in the cycles that R1 and R1 + 1 start, and
+high in the cycle that R1 + 2 starts.
 
 Where requests meet
 -------------------
@@ -402,7 +414,8 @@ Where requests meet
      - The counting pass is held for the copy, and no count is lost. The greedy pass never meets a
        copy, because it starts only after the previous cost build's copy.
    * - Cost build and final build requested in the same cycle
-     - The cost build starts first.
+     - The cost build starts first, unless its block is three or more after the final build's, in
+       which case the final build starts first.
    * - Read of a window word in the cycle it is written
      - Never happens by construction, and an assertion checks it.
    * - DP walk's read of position 0 against a new greedy pass on that bank

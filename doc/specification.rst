@@ -176,12 +176,15 @@ Greedy pass    DP walk k - 2 has issued its read of position 0 (candidate bank b
                have been cleared after the core reset, 2,290 cycles have passed since the first
                accepted position of block k - 1, and ENABLE of the core copy of CTRL is 1
 Cost build     greedy pass k has ended, the builder is idle and DP walk k - 2 is done (cost bank b).
-               A cost build has priority over a waiting final build
+               It has priority over a waiting final build of block k - 2 or later, and a waiting
+               final build of block k - 3 or earlier goes first
 DP walk        cost build k is done, traceback k - 2 is done (choice bank b) and DP walk k - 1 is done
 Traceback      DP walk k is done, traceback k - 1 is done and final build k - 2 has copied final
-               histogram half b. The traceback holds while a final build copies the other half
-Final build    traceback k is done, the builder is idle, no cost build is waiting, and the admission
-               rule holds
+               histogram half b. While a final build copies the other half, the traceback keeps at
+               most one count pending and stops at the next token that needs a count, but it passes
+               the positions that an earlier match covers
+Final build    traceback k is done, the builder is idle, no cost build of block k + 2 or earlier is
+               waiting, and the admission rule holds
 =============  ========================================================================================
 
 The code-length beats of block k are held until the end-of-block token of block k has been
@@ -259,16 +262,20 @@ A cost build takes exactly C = 400 cycles from ``cost_start`` to ``cost_done``, 
 exactly 460 cycles from ``final_start`` to ``final_done`` when ``clen_ready`` stays high and the
 block's end-of-block token has left the port, whatever the counts. In steady state the final build
 of block k follows the cost build of block k + 2, so block k completes at a fixed offset from the
-first position of block k + 2, and a block completes every 2,290 cycles. With data-dependent build
-times, that offset would vary from block to block, and two completions could fall more than 2,300
-cycles apart with the same average.
+first position of block k + 2, and a block completes every 2,290 cycles. With the input at full
+rate, both outputs ready and ENABLE set, a cost build of block k + 3 or later can wait beside final
+build k only when a short block has ended a stream early. Final build k then goes first, so block k
+still completes within 7,497 cycles of its first position. With data-dependent build times, that
+offset would vary from block to block, and two completions could fall more than 2,300 cycles apart
+with the same average.
 
 Final-build admission
 ~~~~~~~~~~~~~~~~~~~~~
 
-A block counts as in its greedy pass until its cost build starts. A cost build is waiting from the
-end of its greedy pass until it starts. A final build that meets its other waits starts in a cycle
-in which one of the following holds.
+A block counts as in its greedy pass until its cost build starts, and a block three or more after
+the final build's only until its last position is accepted, since its cost build then waits for the
+final build. A cost build is waiting from the end of its greedy pass until it starts. A final build
+that meets its other waits starts in a cycle in which one of the following holds.
 
 * No greedy pass is open.
 * The open pass has accepted fewer than 1,588 positions (2,048 minus the 460 cycles of a final
@@ -314,7 +321,7 @@ is accepted.
      - 4,516, 4,522
    * - Traceback held while final build k - 1 copies the other final histogram half
      - 4,748 to 4,815
-   * - End-of-block token transferred, ``tr_done``
+   * - End-of-block token transferred, ``tr_done`` (all-literal block)
      - 6,637, 6,638
    * - Cost build of block k + 2 ends
      - 7,035
@@ -328,7 +335,9 @@ because the final build of block k - 1 holds it for 67 cycles. When traceback k 
 k + 2 has ended and cost build k + 2 has started, so final build k waits for the builder. It is
 admitted when that cost build ends, because pass k + 3 has then accepted only about 166 positions.
 The final build then copies final histogram half b while traceback k + 1 counts into the other
-half, which holds traceback k + 1 for the copy.
+half, which holds traceback k + 1 for the copy. A block with matches where the copy holds its
+traceback passes their covered positions during the hold, so its end-of-block token comes a few
+cycles earlier than that of an all-literal block.
 
 Receiver token bound
 ~~~~~~~~~~~~~~~~~~~~
@@ -343,8 +352,11 @@ difference). The tokens of block k + 1 therefore have a window of
 up to and including that beat. With at most one token a cycle, less H = 67 cycles in which final
 build k's copy holds traceback k + 1, at most 686 - 67 = 619 tokens of block k + 1 precede the last
 code-length beat of block k. The bound is reached when block k + 1 is all literals, and bench run
-workload measured 619 (figure ``tokens_ahead``). The Interface chapter states the bound as B = 900,
-which leaves 281 tokens of margin for later changes to the latencies. A receiver may stop taking
+workload measured 619 (figure ``tokens_ahead``). The derivation holds when blocks k and k + 1 both
+have 2,048 positions. A shorter block k ends its traceback early, and traceback k + 1 then follows
+at once while final build k keeps its place, so more tokens of block k + 1 can come ahead. The
+Interface chapter states the bound as B = 900 for full blocks k and k + 1, which leaves 281 tokens
+of margin for later changes to the latencies. A receiver may stop taking
 tokens after B, and the design then only slows down, because no final build waits for the next
 block's tokens. With a receiver that holds ``tok_ready`` low after each end-of-block token until
 that block's code lengths arrive, the longest interval between completions is 2,512 cycles (bench
@@ -358,9 +370,9 @@ traceback, and DP walk k + 2 then waits for the choice bank. Since a block's cod
 for its end-of-block token, a ``tok_ready`` stall at that token also holds the final build in its
 beat burst, and the next cost build waits for the builder. A stall of ``clen_ready`` lengthens the
 final build, and the next cost build then waits for the builder. In each case the block period grows
-with the stall, and no data are lost. A source that raises ``cand_valid`` 1 to 20 cycles after
-``cand_ready`` rises stretches the longest interval between completions to 2,294 cycles (bench run
-latency).
+with the stall, and no data are lost. A source that raises ``cand_valid`` L cycles after
+``cand_ready`` rises adds L cycles to the block period, since the pass spacing counts from the first
+accepted position, so the limit of 2,300 holds for L up to 10.
 
 Memories
 --------
@@ -604,6 +616,12 @@ The held copy has no reset, so a round in flight at either reset still delivers 
 Bits that crossed separately could resolve a cycle apart and give a block a combination that was
 never written, which the single load prevents.
 
+An APB reset clears the request and sets the flag, so the held copy is loaded again one ``pclk``
+period after the request falls. The core side takes its last load at most three ``clk`` cycles
+after that fall, when its synchronized request is still high, and the held copy's paths to the core
+copy are timed to one ``clk`` period. At the stated clock ratio the reload therefore comes long
+after the last load that can take the copy, and the core never samples it while it changes.
+
 The write is registered in the cycle after the edge that completes the access, the request rises
 at the next ``pclk`` edge, and the core loads its copy after two ``clk`` synchronizer stages and
 one load cycle. With no round in flight, a write reaches the core copy within 1 ``pclk`` plus 4
@@ -617,15 +635,19 @@ Status crossing
 ~~~~~~~~~~~~~~~
 
 The idle flag and the block count cross from the core to the APB domain by a four-phase handshake in
-``lzp_status_cdc``, with the roles reversed. The core side loads a held copy (no reset) of
-{idle, count}, raises the request and repeats the round as soon as the previous one is complete.
-The APB side loads STATUS.IDLE and BLOCKS from the held copy when it sees the request. A round takes
-at most 8 ``pclk`` plus 8 ``clk`` periods. A change in the core waits at most one round for the
-next sample and half a round for its delivery, so the registers follow the core within 16 ``pclk``
-periods, read delay included. The core's synchronized reset crosses through its own ``lzp_sync2``
-to STATUS.RESET. While that bit is set, BLOCKS reads 0 and IDLE reads 0, so that a core in reset
-never looks idle. After an APB reset alone, IDLE reads 1 and BLOCKS 0 until the first round
-delivers the core's values.
+``lzp_status_cdc``, with the roles reversed. The core side loads a held copy (no reset) of {idle,
+count}, raises the request and repeats the round as soon as the previous one is complete. The APB
+side loads STATUS.IDLE and BLOCKS from the held copy when it sees the request. A core reset clears
+the request while the APB side may still be taking the held copy, so the core side loads the copy
+only outside its reset. The copy then stays unchanged from the rise of the request until the APB
+side has taken it or the core reset has ended, and its paths need no more than their timing to one
+``clk`` period. A round takes at most 8 ``pclk`` plus 8 ``clk`` periods. A change in the core waits
+at most one round for the next sample and half a round for its delivery, so the registers follow the
+core within 16 ``pclk`` periods, read delay included. The core's synchronized reset crosses through
+its own ``lzp_sync2`` to STATUS.RESET. While that bit is set, the read multiplexer returns 0 for
+BLOCKS and IDLE from the same edge, so that a core in reset never looks idle and never shows the old
+count, and the APB copies are cleared one edge later. After an APB reset alone, IDLE reads 1 and
+BLOCKS 0 until the first round delivers the core's values.
 
 Resets
 ------

@@ -291,3 +291,43 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,967.8, the same in both revisions
+   * - base on the mended RTL, flow unchanged, at 092ebbb (``mend_ports.rst``)
+     - GDS; clock check fails, insertion 354.1 ps
+     - +127.3
+     - 0
+     - +11.8 fast
+     - 0
+     - 0
+     - 8,736.7
+   * - base, trunk repeater, SLVT memory buffers, no aisle tap buffer, at 4ce17e8 (``mend_ports.rst``)
+     - GDS; clock check passes, 270.3 to 333.4 ps
+     - +148.9
+     - 0
+     - +15.0 fast
+     - 0
+     - 0
+     - 8,709.8
+   * - ECO 1 and ECO 2 on that base (``mend_ports.rst``)
+     - GDS; 130 and 63 cells added, none moved
+     - +148.9, +148.9
+     - 0
+     - +12.8, +12.6 fast
+     - 0
+     - 0
+     - not reported
+   * - compact derivative on the mended RTL, at 4ce17e8 (``mend_ports.rst``)
+     - GDS; clock check passes, 225.7 to 299.0 ps
+     - +80.5
+     - 0
+     - +21.0 fast
+     - 0
+     - 0
+     - 8,697.9
+   * - compact with spares, and ECO 1 and ECO 2 bound to it, at 4ce17e8 (``mend_ports.rst``)
+     - GDS, the revisions metal only
+     - +132.5 at each level
+     - 0
+     - +19.2, +19.2, +10.1 fast
+     - 0
+     - 0
+     - 8,952.6, the same in both revisions
