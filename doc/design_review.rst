@@ -538,8 +538,10 @@ runs/compact_spares_first.rst and runs/release_1_2.rst.
 
 Findings 67 to 69 are faults of the RTL that a reading of the Interface chapter against the design
 at its ports found after release 1.2. Each is mended at its cause in the RTL and has a unit-bench
-test that failed before the mend (``make unit``). Every level was laid out again on the mended
-RTL (runs/mend_ports.rst).
+test that failed before the mend (``make unit``). Findings 70 to 73 come from a review of the mends
+by a reviewer who had the requirements, the documents and the change, with the unit benches and
+copies of them for trials. Every level was laid out again on the mended RTL
+(runs/mend_ports.rst).
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +577,26 @@ RTL (runs/mend_ports.rst).
        In steady state the competing cost build is that of block k + 2 and keeps its priority.
      - scheduler unit bench, test stream_end (stream ends of 16, 8, 1, 150 and 600 positions);
        every top-level bench run at unchanged figures (``block_cycles`` 2,290, ``tokens_ahead`` 619)
+   * - 70. A stream end of 161 to 166 positions after full blocks: the final build of the block
+       three before waited for the end of that pass to be counted, and a full block completed
+       7,503 cycles after its first position, two full blocks 2,296 cycles apart.
+     - minor
+     - Outside a pass the admission also holds when the ended pass is three or more blocks after
+       the final build.
+     - scheduler unit bench, test stream_end with a stream end of 163 positions, and a sweep of
+       stream ends of 1 to 2,047 positions (failures at 161 to 165 before, none after)
+   * - 71. The specification said that a block counts as in its pass until its cost build starts,
+       but a block three or more after the final build no longer held it once its pass had ended.
+     - minor
+     - Final-build admission states the rule as built.
+     - scheduler unit bench, admission check of every final build start
+   * - 72. With ENABLE held low for 176 cycles at full input rate, blocks completed 7,599 cycles
+       after their first positions, beyond the stated 7,497.
+     - minor
+     - The bound is stated with ENABLE set.
+     - the reviewer's trial of the scheduler bench; the bench has no such test
+   * - 73. The status crossing's text said the held copy stays until the APB side takes it, but a
+       core reset can end the round before the APB side sees the request.
+     - note
+     - Reworded: until the APB side has taken it or the core reset has ended.
+     - register-file unit bench, held-copy monitor
