@@ -11,9 +11,8 @@ their sign-off configurations (``signoff/einbeck_lzp_eco1.toml``, ``signoff/einb
 hold frozen, so one floorplan slot serves all three. They differ in a few cells, which change the
 tie rule of the parse, REVISION and, on ECO 2, CTRL bit 1.
 
-Measured figures of the base are from the whole sign-off and the project's own checks recorded
-in runs/signoff_six.rst and runs/release_1_0.rst, and those of the ECO revisions from
-runs/eco_six.rst and runs/release_1_0.rst, unless a row names another record.
+Measured figures are from the release 1.3 sign-off and the project's own checks recorded in
+runs/release_1_3.rst, unless a row names another record.
 
 Outline and layers
 ------------------
@@ -210,7 +209,7 @@ Clocks
      - west, at the southwest corner
      - 1.25 ns
      - 10 ns
-     - trunk on M6 along the south band and on M7 up the aisle, then the tree builder's buffers
+     - trunk on M6 to the band centre and the aisle's foot, then the tree builder's buffers
    * - ``pclk``
      - west edge
      - 10 ns
@@ -232,13 +231,13 @@ handshake inside the block, so the top need not relate them. Both modes use 30 p
    * - Insertion delay from the pin, over every register and macro clock pin
      - slow
      - 350 ps
-     - 283.5 to 343.1 ps
-     - clock check, runs/signoff_six.rst
+     - 270.3 to 333.4 ps
+     - clock check, runs/release_1_3.rst
    * - Skew
      - slow
      - 80 ps
-     - 59.6 ps
-     - clock check, runs/signoff_six.rst
+     - 63.2 ps
+     - clock check, runs/release_1_3.rst
    * - Insertion delay and skew
      - fast
      -
@@ -247,10 +246,10 @@ handshake inside the block, so the top need not relate them. Both modes use 30 p
    * - Slew at the register clock pins
      - typical
      - 60 ps
-     - 25.3 ps
-     - sign-off ``clocks``, runs/signoff_six.rst
+     - 24.8 ps
+     - sign-off ``clocks``, runs/release_1_3.rst
 
-The latest sink is the final histogram's write clock, 6.9 ps under the limit. The project's clock
+The latest sink is a cost-table register behind its clock gate, 16.6 ps under the limit. The project's clock
 check measures the insertion and skew of ``clk`` at the slow corner. At both corners it reads the
 slew at every pin of the ``clk`` and ``pclk`` trees. The base's SDC sets no
 clock-slew limit, so for the base those slews are reported and judged by the sign-off's
@@ -258,8 +257,8 @@ clock-slew limit, so for the base those slews are reported and judged by the sig
 
 The neighbouring engine blocks are built to the same insertion limit of 350 ps from the pin. The
 top balances the ``clk`` pin of each instance with the clock pins of the blocks that exchange data
-with it (the match search engine and the bit packer), taking the block as a sink with 283.5 to
-343.1 ps of its own insertion at the slow corner. The Liberty views carry that insertion in their
+with it (the match search engine and the bit packer), taking the block as a sink with 270.3 to
+333.4 ps of its own insertion at the slow corner. The Liberty views carry that insertion in their
 arcs, and every port budget below counts from the mean clock arrival at the block's registers.
 
 Port budgets
@@ -340,10 +339,10 @@ Every input is registered directly behind its pin, and every output comes from a
 Interface chapter lists under Ports: ``tok_ready`` and ``clen_ready`` drive flop enables,
 ``cand_valid`` and ``cand_data[152]`` pass the acceptance logic, ECO 2's CTRL bit 1 loads from
 ``pwdata[1]``, and ``cand_ready`` and ``pready`` are gated by the synchronized resets. The budgets
-above hold for these paths too. The block's worst setup path at sign-off runs from ``cand_valid``
-into the candidate register, with +170.7 ps (runs/signoff_six.rst). With the flow's extraction the
-worst input path has +166.9 ps and the worst output path (``tok_data[7]``) +268.7 ps
-(runs/signoff_six.rst, Route). This slack belongs to the block, and the top's share is the input or
+above hold for these paths too. The block's worst setup path at sign-off runs inside the builder,
+with +164.7 ps (runs/release_1_3.rst). With the flow's extraction the worst input path, into the
+candidate word register, has +181.1 ps and the worst output path (``tok_data[3]``) +284.5 ps
+(runs/mend_ports.rst). This slack belongs to the block, and the top's share is the input or
 output delay alone.
 
 Resets
@@ -531,7 +530,7 @@ cycle of block k's last beat. After a shorter block k more tokens of block k + 1
      - specification (Receiver token bound)
    * - The same, measured (``tokens_ahead``, bench run workload)
      - 619
-     - runs/signoff.csv, recorded by the sign-off of runs/signoff_six.rst
+     - runs/signoff.csv, recorded by the sign-off of runs/release_1_3.rst
    * - Block k's last beat after its end-of-block token, steady state
      - 860 cycles
      - specification (Timeline of one block)
@@ -540,7 +539,7 @@ cycle of block k's last beat. After a shorter block k more tokens of block k + 1
      - specification (Huffman builder)
    * - Interval between block completions
      - 2,290 cycles
-     - sign-off ``goals``, runs/signoff_six.rst
+     - sign-off ``goals``, runs/release_1_3.rst
    * - Longest interval with a packer that stops after each end-of-block token until the code
        lengths arrive (``hold_block_cycles``)
      - 2,512 cycles
@@ -569,8 +568,8 @@ Power
      - 0.7 V at the typical corner, where power and drop are analysed
      - ``doc/floorplan.rst`` (IR budget)
    * - Power on the workload, typical corner, ``func`` (estimate)
-     - 156.9 mW
-     - sign-off ``power``, runs/signoff_six.rst
+     - 156.7 mW
+     - sign-off ``power``, runs/release_1_3.rst
    * - Current at 0.7 V
      - 224 mA
      - from the power
@@ -581,11 +580,11 @@ Power
      - 3% a rail, 21 mV
      - ``signoff/einbeck_lzp.limits.toml``, ``doc/floorplan.rst`` (IR budget)
    * - Block's own drop, VDD (estimate)
-     - 2.22%, 15.5 mV at ``clock_memory_7_buffer``, 74% of the limit
-     - sign-off ``ir``, runs/signoff_six.rst
+     - 2.10%, 14.7 mV in the band east of the windows (163.5, 78.0 um), 70% of the limit
+     - sign-off ``ir``, runs/release_1_3.rst
    * - Block's own drop, VSS (estimate)
-     - 2.17%, 15.2 mV at ``u_dp.g_window[2].u_window.u_macro``, 72% of the limit
-     - sign-off ``ir``, runs/signoff_six.rst
+     - 2.14%, 15.0 mV at ``u_dp.g_window[2].u_window.u_macro``, 71% of the limit
+     - sign-off ``ir``, runs/release_1_3.rst
 
 The block's grid runs from the M1 and M2 rails through M5 and M6 straps, and an upper grid of M7,
 M8 and M9, to the M9 pins. Each memory has M5 straps of its own every 1.08 um, joined to its M4
@@ -594,15 +593,15 @@ supply stripes. The drop analysis feeds the grid at ideal points, 42 for VDD and
 M8 straps (``flow/power_sources.toml``). The chip's bumps or top grid must reach the block at these
 points or closer, and a different feed needs the block's drop analysed again with it.
 
-The memories draw 143.1 mW of the 156.9 mW: the requirements' 80 mW, which the sign-off adds to
+The memories draw 143.1 mW of the 156.7 mW: the requirements' 80 mW, which the sign-off adds to
 each memory, and 63.1 mW of their own Liberty power at the workload's activity, nearly all of it
 the energy of their clock pins. ``doc/instance_power.rst`` lists the power of each instance that
 the drop analysis takes, for the base and the compact derivative.
 
 The drop of the top, from the bump to the block's feed points, adds to the block's own. The block
-used 2.22% of VDD and 2.17% of VSS. If the chip holds the whole path from bump to cell to 3%, the
-top's drop to the feed points of each instance must stay within 0.78% (5.5 mV) on VDD and 0.83%
-(5.8 mV) on VSS, carrying 224 mA for each instance.
+used 2.10% of VDD and 2.14% of VSS. If the chip holds the whole path from bump to cell to 3%, the
+top's drop to the feed points of each instance must stay within 0.90% (6.3 mV) on VDD and 0.86%
+(6.0 mV) on VSS, carrying 224 mA for each instance.
 
 Scan
 ----
@@ -642,8 +641,8 @@ the base in its chain.
      - 1
      - both 10 ns
 
-The scan shift simulation passed through 17 chains with 8,711 flops on the base's final netlist
-(runs/signoff_six.rst). Only these two modes are constrained and signed off.
+The scan shift simulation passed through 17 chains with 8,710 flops on the base's final netlist
+(runs/release_1_3.rst). Only these two modes are constrained and signed off.
 
 Sign-off figures by revision
 ----------------------------
@@ -727,7 +726,7 @@ writes its views to ``build/handoff/compact/``, the same views as the base's.
    * - 16 instances
      - 0.993 mm², against 1.606 mm² for the base
    * - Utilization at the floorplan
-     - 74.91%
+     - 74.95%
    * - Supply pins
      - ``VDD`` and ``VSS``, M9 straps 2.0 um wide, one pair every 6.25 um (43 a net on M9, and
        34 VDD and 35 VSS straps on M8 in the abstract)
@@ -777,52 +776,52 @@ instance of it with 0 violations (``build/handoff/compact/logs/top_check.log``).
      - From
    * - ``clk`` insertion from the pin, slow corner
      - 350 ps
-     - 248.3 to 315.9 ps
+     - 225.7 to 299.0 ps
      - clock check
    * - ``clk`` skew, slow corner
      - 80 ps
-     - 67.7 ps
+     - 73.3 ps
      - clock check
    * - Worst slew in the ``clk`` and ``pclk`` trees, slow corner (estimate)
      - 100 ps (derivative)
-     - 86.9 ps, 23.4 ps
+     - 82.4 ps, 21.1 ps
      - clock check
    * - Mean ``clk`` arrival at the registers, slow corner
      -
-     - 265.0 ps over 8,615 registers
+     - 262.3 ps over 8,614 registers
      - ``build/handoff/compact/logs/sdc_func.log``
    * - Setup slack, ``func``, slow corner
      - 0 or better
-     - +134.6 ps
+     - +103.0 ps
      - sign-off ``slack``
    * - Hold slack, ``func``, fast corner
      - 0 or better
-     - +4.1 ps
+     - +16.0 ps
      - sign-off ``slack``
    * - Setup slack, ``shift``, slow corner
      - 0 or better
-     - +187.5 ps
+     - +195.0 ps
      - sign-off ``slack``
    * - Power on the workload, typical corner (estimate)
      -
-     - 156.9 mW, 224 mA
+     - 156.7 mW, 224 mA
      - sign-off ``power``
    * - Block's own drop, VDD and VSS (estimate)
      - 3% a rail
-     - 1.75% (12.3 mV), 1.90% (13.3 mV)
+     - 1.79% (12.5 mV), 1.91% (13.4 mV)
      - sign-off ``ir``
 
-The figures are from the release 1.1 run, ``make compact-signoff`` on a clean checkout of commit
-208e3cb (runs/release_1_1.rst), and the mean arrival from ``make handoff-compact`` on that layout.
-The hold slack is thin. Flat timing of a top that holds the block has read hold 4 to 6 ps worse
-than the block alone on this kit, so a top that times the derivative flat must check hold at its
-boundary registers.
+The figures are from the release 1.3 run, ``make compact-signoff`` on a clean checkout of commit
+4ce17e8 (runs/release_1_3.rst), and the mean arrival from ``make handoff-compact`` on the same
+layout. The skew of 73.3 ps is within 7 ps of its limit. Flat timing of a top that holds the block
+has read hold 4 to 6 ps worse than the block alone on this kit, which the derivative's +16.0 ps
+covers.
 
 The derivative's grid is stronger than the base's (``doc/floorplan.rst``, Compact derivative).
 Its drop analysis feeds 30 VDD and 20 VSS points (``flow/power_sources_compact.toml``), on the same
-50 um pitch for each rail as the base's, so each point carries more current. The block used 1.75%
-of VDD and 1.90% of VSS, so if the chip holds the path from bump to cell to 3%, the top's drop to
-the feed points of each instance may be 1.25% (8.7 mV) on VDD and 1.10% (7.7 mV) on VSS, carrying
+50 um pitch for each rail as the base's, so each point carries more current. The block used 1.79%
+of VDD and 1.91% of VSS, so if the chip holds the path from bump to cell to 3%, the top's drop to
+the feed points of each instance may be 1.21% (8.5 mV) on VDD and 1.09% (7.6 mV) on VSS, carrying
 224 mA for each instance. ``doc/instance_power.rst`` lists the power of each of its instances that
 this drop rests on.
 
@@ -873,56 +872,56 @@ masks changed from the base layers are those of ECO 1 together with its own.
      - ECO 2
    * - ``clk`` insertion from the pin, slow corner
      - 350 ps
-     - 248.6 to 309.6 ps
-     - 248.6 to 309.7 ps
-     - 248.6 to 309.7 ps
+     - 230.0 to 280.1 ps
+     - the same
+     - the same
    * - ``clk`` skew, slow corner
      - 80 ps
-     - 61.0 ps
-     - 61.1 ps
-     - 61.1 ps
+     - 50.1 ps
+     - the same
+     - the same
    * - Worst slew in the ``clk`` and ``pclk`` trees, slow corner (estimate)
      - 100 ps
-     - 85.8 ps, 23.6 ps
-     - 85.8 ps, 23.6 ps
-     - 85.8 ps, 23.7 ps
+     - 82.4 ps, 21.6 ps
+     - the same
+     - the same
    * - Mean ``clk`` arrival at the registers, slow corner
      -
-     - 275.7 ps
-     - 275.8 ps
-     - 275.8 ps
+     - 251.7 ps
+     - 251.9 ps
+     - 251.9 ps
    * - Setup slack, ``func``, slow corner
      - 0 or better
-     - +179.2 ps
-     - +179.2 ps
-     - +179.2 ps
+     - +142.7 ps
+     - +142.7 ps
+     - +142.7 ps
    * - Hold slack, fast corner
      - 6 ps (stepping)
-     - +14.0 ps
-     - +13.9 ps
-     - +13.9 ps
+     - +18.0 ps
+     - +18.1 ps
+     - +9.5 ps
    * - Power on the workload, typical corner (estimate)
      -
+     - 156.7 mW
      - 156.8 mW
-     - 156.9 mW
-     - 156.9 mW
+     - 156.8 mW
    * - Block's own drop, VDD and VSS (estimate)
      - 3% a rail
-     - 1.92%, 1.91%
-     - 1.94%, 1.91%
-     - 1.94%, 1.91%
+     - 1.85%, 1.92%
+     - 1.86%, 1.92%
+     - 1.86%, 1.92%
    * - Hand-off drop at activity 0.2, VDD and VSS (estimate)
      -
-     - 2.46%, 2.65%
-     - 2.48%, 2.65%
-     - 2.48%, 2.65%
+     - 2.25%, 2.67%
+     - 2.25%, 2.67%
+     - 2.25%, 2.67%
 
-The figures are from the release 1.2 run (runs/release_1_2.rst): the sign-off, the project's clock
-check, and ``make handoff`` on those layouts. The hold margin meets the 6 ps that a flat top may
-take from a block on this kit. The IR share for the top is as for the compact derivative: if the
-chip holds the path from bump to cell to 3%, the top's drop to each instance's feed points may be
-about 1.1% a rail. The release 1.1 layout's hand-off drop at activity 0.2 read 2.24% and 2.65%
-(``make handoff`` in the release 1.1 checkout).
+The figures are from the release 1.3 run (runs/release_1_3.rst): the sign-off, the project's clock
+check, and ``make handoff`` on the same layouts, built in the working tree at 4ce17e8 and equal to
+the release run's byte for byte. The hold margin meets the 6 ps that a flat top may take from a
+block on this kit. The IR share for the top is as for the compact derivative: if the chip holds the
+path from bump to cell to 3%, the top's drop to each instance's feed points may be about 1.1% a
+rail.
 
 Open items
 ----------
@@ -935,26 +934,26 @@ Open items
   ``doc/instance_power.rst`` gives the power of each instance that the drop rests on.
 * The feed of the grid is modelled as ideal points on a 50 um pitch for each rail, which chip
   integration must confirm.
-* DRC ran on 209 of the die's 1,044 windows, as the sign-off samples them (runs/signoff_six.rst).
+* DRC ran on 209 of the base die's 1,044 windows, as the sign-off samples them (runs/release_1_3.rst).
 * The GDS holds empty cells for the memories.
 * ``clk`` insertion and skew at the fast corner, and the insertion and skew of ``pclk``, are not
   measured.
 * The sign-off's ``rtl`` check leaves 16 registers (``u_huff.u_merge.fetch_tag_q``) to random
   cycles; ``make final-eqcheck``, ``make eco1-eqcheck`` and ``make eco2-eqcheck`` prove them.
 * The hand-off's own IR report (``build/handoff/<revision>/reports/ir_drop.rpt``) assumes more
-  switching than the workload and reads 2.63% on VDD and 2.92% on VSS for the base and the ECO
-  revisions, and 2.24% and 2.65% for the compact derivative. The sign-off's figures in the tables
-  are the ones signed off.
+  switching than the workload (an activity of 0.2) and reads 2.70% on VDD and 3.27% on VSS for the
+  base and the ECO revisions, over the 3% that the sign-off holds at the workload's activity, and
+  2.25% and 2.65 to 2.67% for the compact levels. The sign-off's figures in the tables are the ones
+  signed off.
 * The hand-off timing reports read the SDC with one reference register for both corners, so their
-  fast-corner hold (+7.7 to +8.4 ps) is a little below the sign-off's, which picks the reference
-  at each corner.
-* The compact derivative's hold slack at the fast corner is +4.1 ps, against +11.4 ps for the
-  base. The layout fills 75% of its core, and the builder spills into the aisle above the
-  histograms, so a change to it has little room. Its DRC ran on two samples of 129 of the die's
-  644 windows (the release run's and one drawn with ``--seed 2``), both clean.
-* The compact derivative's clock-slew limit of 100 ps is its own, read by the clock check with the
-  memories' typical-only pin loads, so the worst figure (86.9 ps) is an estimate.
+  fast-corner hold (+9.7 to +21.0 ps) differs from the sign-off's, which picks the reference at
+  each corner, by up to 5 ps either way.
+* The compact derivative fills 75% of its core, and the builder spills into the aisle above the
+  histograms, so a change to it has little room. Its skew of 73.3 ps is within 7 ps of the limit.
+  Its DRC ran on 129 of the die's 644 windows.
+* The compact levels' clock-slew limit of 100 ps is their own, read by the clock check with the
+  memories' typical-only pin loads, so the worst figure (82.4 ps) is an estimate.
 * The sign-off's ``rtl`` check leaves the same 16 registers to random cycles on the compact
   derivative. ``make compact-signoff`` does not run the full proof, and ``make
-  BUILD=build/einbeck_lzp_compact OUTLINE=compact final-eqcheck`` on the release 1.1 layout gave
+  BUILD=build/einbeck_lzp_compact OUTLINE=compact final-eqcheck`` on the release 1.3 layout gave
   EQUIVALENT.

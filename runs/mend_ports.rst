@@ -211,6 +211,8 @@ In the working tree, on the layouts above:
   limit.
 * ``signoff run signoff/einbeck_lzp.toml --only slack,electrical,clocks,crossings`` passed on the
   base in 22 minutes, with +164.7 ps of setup and +10.9 ps of hold at the fast corner.
+* With the flow's extraction at the slow corner, the base's worst input path, into the candidate
+  word register, has +181.1 ps, and its worst output path (``tok_data[3]``) +284.5 ps.
 
 No whole sign-off ran on these layouts in the working tree. Antennas are unjudged, since the kit
 has no rules.
