@@ -657,52 +657,54 @@ Sign-off figures by revision
      - ECO 2
    * - Setup slack, ``func``, slow corner
      - 0 or better
-     - +170.7 ps
-     - +170.6 ps
-     - +163.6 ps
+     - +164.7 ps
+     - +164.7 ps
+     - +164.7 ps
    * - Hold slack, ``func``, fast corner
      - 0 or better
-     - +11.4 ps
-     - +9.8 ps
-     - +9.8 ps
+     - +10.9 ps
+     - +10.1 ps
+     - +11.0 ps
    * - Setup slack, ``shift``, slow corner
      - 0 or better
-     - +184.9 ps
-     - +184.9 ps
-     - +157.8 ps
+     - +227.4 ps
+     - +227.5 ps
+     - +227.7 ps
    * - Setup slack of the DP minimum (E2 to E3), slow corner
      - 120 ps at least
-     - +175.5 ps (flow's extraction)
-     - +171.0 ps (flow's extraction)
-     - +171.0 ps, as ECO 1
+     - +148.9 ps or more (flow's extraction)
+     - +148.9 ps or more (flow's extraction)
+     - as ECO 1
    * - ``clk`` insertion, slow corner
      - 350 ps
-     - 283.5 to 343.1 ps
-     - 283.6 to 343.3 ps
-     - 283.7 to 343.3 ps
+     - 270.3 to 333.4 ps
+     - 270.3 to 333.4 ps
+     - 270.3 to 333.4 ps
    * - ``clk`` skew, slow corner
      - 80 ps
-     - 59.6 ps
-     - 59.6 ps
-     - 59.6 ps
+     - 63.2 ps
+     - 63.2 ps
+     - 63.2 ps
    * - Power on the workload (estimate)
      -
-     - 156.9 mW
-     - 157.0 mW
-     - 157.0 mW
+     - 156.7 mW
+     - 156.8 mW
+     - 156.8 mW
    * - Static drop, VDD and VSS (estimate)
      - 3%
-     - 2.22%, 2.17%
-     - 2.22%, 2.17%
-     - 2.22%, 2.17%
+     - 2.10%, 2.14%
+     - 2.10%, 2.14%
+     - 2.10%, 2.14%
    * - Cells added, cells moved
      - 150, 600
      -
      - 130, 0
      - 63, 0
 
-The figures are from the release's ``make signoff`` on a clean checkout of commit 13e66d1
-(runs/release_1_0.rst), and the E2 to E3 slack from the flow's extraction (runs/eco_six.rst). ECO 2's E2 and E3 are those of ECO 1, since ECO 2 adds nothing there.
+The figures are from the release 1.3 run on a clean checkout of commit 4ce17e8
+(runs/release_1_3.rst), and the E2 to E3 slack from the flow's extraction, whose worst path of the
+whole design has +148.9 ps in the base and both revisions (runs/mend_ports.rst). ECO 2's E2 and E3
+are those of ECO 1, since ECO 2 adds nothing there.
 
 Compact derivative
 ------------------

@@ -201,3 +201,40 @@ builder. The clock check at both corners and modes, scan shift through all 17 ch
 flops), the four-state reset and the layout check at the floorplan and after placement passed. The
 final DEF equals that of the working-tree build, on which ``make final-eqcheck`` gave EQUIVALENT.
 The DRC ran on 209 of the die's 1,044 windows.
+
+ECO 1
+-----
+
+``make eco1-signoff SIGNOFF_ARGS=--record`` built ECO 1 on the base's database, signed it off with
+its frozen table, ran the own checks, and exited 0 after 47 minutes::
+
+    SIGNOFF PASS einbeck_lzp_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +164.7 ps, hold +10.1 ps at the fast corner, shift setup +227.5 ps, clock-pin slew 24.8 ps,
+drop 2.10% and 2.14%, power 156.8 mW, coverage 100% and 100%, mutants 100% and control 100%.
+The frozen check found 130 cells added, 7 removed and 0 moved. The clock check read 270.3 to
+333.4 ps and 63.2 ps, as on the base, and scan shift (8,717 flops) and the four-state reset
+passed. The final DEF equals that of the working-tree build, on which ``make eco1-eqcheck`` gave
+EQUIVALENT (release 1.0: setup +170.6 ps, hold +9.8 ps).
+
+ECO 2
+-----
+
+``make eco2-signoff SIGNOFF_ARGS=--record`` built ECO 2 on ECO 1's database, signed it off with
+its frozen table, ran the own checks, and exited 0 after 49 minutes::
+
+    SIGNOFF PASS einbeck_lzp_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +164.7 ps, hold +11.0 ps at the fast corner, shift setup +227.7 ps, clock-pin slew 29.5 ps,
+drop 2.10% and 2.14%, power 156.8 mW, coverage 100% and 100%, mutants 100% and control 100%.
+The frozen check found 63 cells added, 1 removed and 0 moved. The clock check read 270.3 to
+333.4 ps and 63.2 ps, and scan shift (8,721 flops) and the four-state reset passed. The final DEF
+equals that of the working-tree build, on which ``make eco2-eqcheck`` gave EQUIVALENT (release
+1.0: setup +163.6 ps, hold +9.8 ps).
+
+Not run
+-------
+
+The hand-off views were written by ``make handoff`` in the working tree on the same layouts, not
+in the release checkout. Antennas are unjudged, since the kit has no rules, and the DRC is sampled
+as the sign-off draws its windows.

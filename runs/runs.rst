@@ -331,3 +331,19 @@ counts the router's violations; the kit's deck runs in the sign-off.
      - 0
      - 0
      - 8,952.6, the same in both revisions
+   * - release 1.3: ``make compact-eco-signoff``, ``compact-signoff`` and ``signoff-base`` with ``--record`` on a clean checkout of 4ce17e8 (``release_1_3.rst``)
+     - GDS; compact, spares, compact ECO 1, compact ECO 2 and base SIGNOFF PASS, own checks pass
+     - +103.0 compact, +142.7 spares and both revisions, +164.7 base, sign-off
+     - 0
+     - +16.0, +18.0, +18.1, +9.5, +10.9 fast, sign-off
+     - 0
+     - 0
+     - 8,697.9 compact, 8,952.6 spares, 8,709.8 base
+   * - release 1.3: ``make eco1-signoff`` and ``eco2-signoff`` with ``--record`` in that checkout (``release_1_3.rst``)
+     - GDS; ECO 1 and ECO 2 SIGNOFF PASS, own checks pass
+     - +164.7 at both, sign-off
+     - 0
+     - +10.1, +11.0 fast, sign-off
+     - 0
+     - 0
+     - 8,723.2 ECO 1, 8,729.8 ECO 2

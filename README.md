@@ -8,120 +8,136 @@ pass over the same block. The design is one flat ASAP7 block, `einbeck_lzp`, at 
 slow corner, with the sizing parameter `NUM_CAND` at 6 and 20 SRAM macros. It is handed over in
 three revisions: the base, ECO 1 (the longest match wins an exact cost tie) and ECO 2 (CTRL bit 1,
 FAR3_DROP, drops length-3 matches farther than 4,096). A compact derivative of the base lays out
-the same netlist in 62% of the base's die (release 1.1, below), and a stepping of it with spare
-cells takes both ECOs as metal-only changes (release 1.2, below).
+the same netlist in 62% of the base's die, and a stepping of it with spare cells takes both ECOs
+as metal-only changes.
 
 ![Placed design](doc/images/placement.png)
 
-The picture shows the placed base revision (`runs/signoff_six.rst`): ten candidate and choice
+The picture shows the placed base revision (`runs/mend_ports.rst`): ten candidate and choice
 strips in the north, five on either side of the centre aisle with the input stage and greedy
 pass, and the south band with the DP engine between its six window memories, the builder beside
-its two work memories to the west, and the histograms at the foot of the aisle.
+its two work memories to the west, the cost banks between them, and the histograms at the foot
+of the aisle.
 
-## Release 1.0
+## Release 1.3
 
-Release 1.0 is commit 23466e1. One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
-it rebuilt the base and both ECO revisions to GDS and gave SIGNOFF PASS at all three levels, and
-every own check passed, in 4 h 28 min (`runs/release_1_0.rst`):
+Release 1.3 mends three faults of the RTL that broke rules of the Interface chapter at every
+level (design review, findings 67 to 70). BLOCKS read the old count for one `pclk` edge after
+STATUS.RESET rose. A core reset let the status crossing's held copy be loaded again while the APB
+side could be taking it. A short block that ended a stream let a cost build take the builder ahead
+of the final build of the block three before it, which then completed 402 cycles late. Each mend
+has a unit-bench test that failed before it (`make unit`). The interface, specification and
+integration notes also state the token bound, the completion interval and several port and reset
+rules as built.
 
-- The base gave SIGNOFF PASS with 27 checks.
-- ECO 1 gave SIGNOFF PASS with 28 checks.
-- ECO 2 gave SIGNOFF PASS with 28 checks.
+Every level was laid out again from the mended RTL by its own make rules, since the faults are in
+the base's own function (`runs/mend_ports.rst` gives the choice against an ECO): the base, ECO 1
+and ECO 2 as scripts on the new base database, the compact derivative, the spares level, and ECO 1
+and ECO 2 as metal-only changes of the new spares level. With the new netlist the base's clock
+tree missed the insertion limit at 354.1 ps. Its trunk now has the compact derivative's repeater,
+SLVT memory buffers and no tap buffer halfway up the aisle, which brings it to 333.4 ps.
 
-Its figures equal those of the release's first run on commit 13e66d1, in which ECO 1 failed
-`record` alone on a stale row of `signoff/pending`. Later commits add run records, documents and
-`make mutant91-proof` (`tests/formal/`), a formal proof that the sign-off's surviving control
-mutant is equivalent in use from the first core reset on, with the gaps that
-`runs/mutants_first.rst` lists.
+Release 1.3 is commit 4ce17e8; later commits add documents and records only. The sign-off ran on
+a clean checkout of it, one make target after the other with `SIGNOFF_ARGS=--record`, and every
+own check passed (`runs/release_1_3.rst`):
 
-What the sign-off leaves open is written in `doc/integration.rst` (Open items): the
-memories have typical-only timing views, so paths through them, power and IR drop are estimates;
-the sign-off's DRC samples 209 of the die's 1,044 windows; the GDS holds empty cells for the
-memories; the sign-off's `rtl` check leaves 16 registers to random cycles, which `make
-final-eqcheck`, `make eco1-eqcheck` and `make eco2-eqcheck` prove in full. The clock insertion of
-every revision is within 7 ps of its limit.
+- `make compact-eco-signoff`: SIGNOFF PASS for the spares level (27 checks) and both metal-only
+  revisions (28 checks each), and the three proofs EQUIVALENT, in 80 minutes.
+- `make compact-signoff`: SIGNOFF PASS, 27 checks, in 22 minutes.
+- `make signoff-base`: SIGNOFF PASS, 27 checks, in 45 minutes.
+- `make eco1-signoff`: SIGNOFF PASS, 28 checks, in 47 minutes.
+- `make eco2-signoff`: SIGNOFF PASS, 28 checks, in 49 minutes.
 
-Figures are from the release run of 23466e1 (`runs/release_1_0.rst`) unless the last column says
-otherwise.
+The layouts equal the working-tree builds of `runs/mend_ports.rst` byte for byte (final DEF
+files), on which `make final-eqcheck`, `make eco1-eqcheck`, `make eco2-eqcheck` and the compact
+derivative's `final-eqcheck` gave EQUIVALENT, and `make handoff` wrote the views of all seven
+levels.
+
+The sign-off proves some mutants equivalent within a time limit, so the mutant counts can move
+between runs of the same commit. What the sign-off leaves open is written in `doc/integration.rst`
+(Open items): the memories have typical-only timing views, so paths through them, power and IR
+drop are estimates; the DRC samples a fifth of each die's windows; the kit has no antenna rules;
+the sign-off's `rtl` check leaves 16 registers to random cycles, which the project's own proofs
+cover in full. The hand-off's own drop report, at an activity of 0.2 rather than the workload's,
+reads 3.27% on the base's VSS, over the 3% that the sign-off holds at the workload's activity.
+
+Figures are from the release 1.3 run unless the last column says otherwise. Estimates rest on
+the memories' typical-only views.
 
 | Target | Required | Base | ECO 1 | ECO 2 | From |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `signoff run` |
+| Whole sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | `signoff run` |
 | Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | 2,290 | 2,290 | sign-off `goals` |
-| Setup slack, slow corner, routed and extracted | 0 or better | +170.7 ps | +170.6 ps | +163.6 ps | sign-off `slack` |
-| Hold slack, fast corner | 0 or better | +11.4 ps | +9.8 ps | +9.8 ps | sign-off `slack` |
-| Shift-mode setup slack, slow corner | 0 or better | +184.9 ps | +184.9 ps | +157.8 ps | sign-off `slack` |
-| E2 and E3 setup slack, slow corner (ECO 1) | 120 ps at least | +175.5 ps | +171.0 ps | unchanged | flow's extraction, `runs/eco_six.rst` |
-| Clock insertion from the pin, slow corner | 350 ps at most | 283.5 to 343.1 ps | 283.6 to 343.3 ps | 283.7 to 343.3 ps | clock check |
-| Clock skew, slow corner | 80 ps at most | 59.6 ps | 59.6 ps | 59.6 ps | clock check |
-| Clock-pin slew, typical corner | 60 ps at most | 25.3 ps | 26.5 ps | 29.6 ps | sign-off `clocks` |
-| Static IR drop, VDD and VSS (estimate) | 3% a rail | 2.22%, 2.17% | 2.22%, 2.17% | 2.22%, 2.17% | sign-off `ir` |
-| Power on the workload (estimate) | | 156.9 mW | 157.0 mW | 157.0 mW | sign-off `power` |
+| Setup slack, slow corner, routed and extracted | 0 or better | +164.7 ps | +164.7 ps | +164.7 ps | sign-off `slack` |
+| Hold slack, fast corner | 0 or better | +10.9 ps | +10.1 ps | +11.0 ps | sign-off `slack` |
+| Shift-mode setup slack, slow corner | 0 or better | +227.4 ps | +227.5 ps | +227.7 ps | sign-off `slack` |
+| E2 and E3 setup slack, slow corner (ECO 1) | 120 ps at least | | +148.9 ps or more | unchanged | flow's extraction, `runs/mend_ports.rst` |
+| Clock insertion from the pin, slow corner | 350 ps at most | 270.3 to 333.4 ps | 270.3 to 333.4 ps | 270.3 to 333.4 ps | clock check |
+| Clock skew, slow corner | 80 ps at most | 63.2 ps | 63.2 ps | 63.2 ps | clock check |
+| Clock-pin slew, typical corner | 60 ps at most | 24.8 ps | 24.8 ps | 29.5 ps | sign-off `clocks` |
+| Static IR drop, VDD and VSS (estimate) | 3% a rail | 2.10%, 2.14% | 2.10%, 2.14% | 2.10%, 2.14% | sign-off `ir` |
+| Power on the workload (estimate) | | 156.7 mW | 156.8 mW | 156.8 mW | sign-off `power` |
 | Cells added, moved (ECOs) | 150, 600 at most | | 130, 0 | 63, 0 | sign-off `goals` |
 | Die area (frozen outline) | 100,800 um2 at most | 100,354.1 um2 | same | same | sign-off `goals` |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Equivalence of the final netlist to the RTL | proved | `rtl` pass, EQUIVALENT | `rtl` pass, EQUIVALENT | `rtl` pass, EQUIVALENT | sign-off `rtl`; `make final-eqcheck`, `make eco1-eqcheck`, `make eco2-eqcheck` |
+| Equivalence of the final netlist to the RTL | proved | `rtl` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | sign-off `rtl`; `make final-eqcheck`, `make eco1-eqcheck`, `make eco2-eqcheck` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100%, 95% | sign-off `mutants` |
-| Scan shift and four-state reset check | pass | pass, 8,711 flops | pass, 8,718 flops | pass, 8,722 flops | own checks |
+| Mutants caught, all and control | 85%, 70% | 100%, 95% | 100%, 100% | 100%, 100% | sign-off `mutants` |
+| Scan shift, four-state reset, layout check | pass | pass (8,710 flops), pass, pass | pass (8,717 flops), pass | pass (8,721 flops), pass | own checks |
 
-The sign-off proves some mutants equivalent within a time limit, so the mutant counts can move
-between runs of the same commit, by a mutant that one run catches or proves and another leaves
-alive.
+| Target | Required | Compact | Compact with spares | Compact ECO 1 | Compact ECO 2 | From |
+|---|---|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | `signoff run` |
+| Die area, core ratio | 80,300 um2, 1.25:1 within 1% | 62,084.9 um2, 1.2501 | same | same | same | sign-off `goals` |
+| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | 2,290 | 2,290 | 2,290 | sign-off `goals` |
+| Cells added, removed, moved | 0 (metal-only revisions) | | | 0, 0, 0 | 0, 0, 0 | sign-off `frozen` |
+| Masks changed | M8, M9 kept | | | V1 to V6, M1 to M7 | V1 to V6, M1 to M7 | `masks.txt` |
+| Setup slack, slow corner | 0 or better | +103.0 ps | +142.7 ps | +142.7 ps | +142.7 ps | sign-off `slack` |
+| Hold slack, fast corner | 0 or better; +6 ps on the stepping | +16.0 ps | +18.0 ps | +18.1 ps | +9.5 ps | sign-off `slack` |
+| Shift-mode setup slack, slow corner | 0 or better | +195.0 ps | +259.8 ps | +261.3 ps | +201.1 ps | sign-off `slack` |
+| Clock insertion, slow corner | 350 ps at most | 225.7 to 299.0 ps | 230.0 to 280.1 ps | same | same | clock check |
+| Clock skew, slow corner | 80 ps at most | 73.3 ps | 50.1 ps | same | same | clock check |
+| Slew at every clock-tree pin, `clk` and `pclk`, slow corner (estimate) | 100 ps at most | 82.4 ps, 21.1 ps | 82.4 ps, 21.6 ps | same | same | clock check |
+| Static IR drop, VDD and VSS (estimate) | 3% a rail | 1.79%, 1.91% | 1.85%, 1.92% | 1.86%, 1.92% | 1.86%, 1.92% | sign-off `ir` |
+| Power on the workload (estimate) | | 156.7 mW | 156.7 mW | 156.8 mW | 156.8 mW | sign-off `power` |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| Equivalence to the RTL | proved | `rtl` pass, EQUIVALENT | `rtl` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | sign-off; `final-eqcheck`, `compact-eco1-eqcheck`, `compact-eco2-eqcheck` |
+| Coverage; mutants, all and control | 90%; 85%, 70% | 100%; 100%, 95% | 100%; 100%, 95% | 100%; 100%, 100% | 100%; 100%, 100% | sign-off |
+| Scan shift, four-state reset, layout check | pass | pass (8,710 flops), pass, pass | pass (8,801 flops), pass, pass | pass, pass | pass, pass | own checks |
 
-Figures fixed by the base and kept by both ECOs: 50,512 standard cells after synthesis (47,000
-planned, corrected to the measured count), 45.99% utilization at the floorplan, 1.25:1 core of
-349.326 x 279.450 um, SLVT share 1.1% after routing.
+Figures fixed by the base and kept by both ECOs: 50,737 standard cells after synthesis (47,000
+planned, corrected to the measured count at the first freeze), 46.02% utilization at the
+floorplan, 1.25:1 core of 349.326 x 279.450 um, SLVT share 1.7% after routing (25% at most). The
+compact levels have 74.95% at the floorplan and an SLVT share of 1.1%.
 
-## Compact derivative and release 1.1
+## Earlier releases
 
-`einbeck_lzp_compact` is the base in a smaller outline: the frozen netlist of 8ce33a9 with the
-base's constraints, pins, edges and layers, in a die of 278.046 x 223.290 um (62,084.9 um2,
-38.1% under the base's). It carries the base's function; ECO 1 and ECO 2 are not applied to it.
-`make compact` builds it in `build/einbeck_lzp_compact/` with `OUTLINE=compact`, and `make
-compact-signoff` signs it off with `signoff/einbeck_lzp_compact.toml` and runs the own checks.
-The specification derives the outline (Compact outline): the channels are cut to 7.1 um from
-their measured track use, the six windows stand in one row of facing pairs, and the south band
-is as low as the builder's work memories allow, which is the limit of this arrangement. The grid
-is stronger than the base's, and the clock trunk has one repeater more
+Each earlier release builds from its own commit with the scripts of that commit. The current
+scripts build the mended design of release 1.3.
+
+| Release | Commit | Levels | Record |
+|---|---|---|---|
+| 1.0 | 23466e1 | base, ECO 1, ECO 2: SIGNOFF PASS at each, 4 h 28 min from a clean checkout | `runs/release_1_0.rst` |
+| 1.1 | 208e3cb | compact derivative: SIGNOFF PASS, 34 min | `runs/release_1_1.rst` |
+| 1.2 | deeb37a | compact with spares, its metal-only ECO 1 and ECO 2: SIGNOFF PASS at each, 1 h 58 min | `runs/release_1_2.rst` |
+
+Their RTL carries the three faults that release 1.3 mends (design review, findings 67 to 69).
+
+## Compact derivative
+
+`einbeck_lzp_compact` is the base in a smaller outline: the base's netlist with its constraints,
+pins, edges and layers, in a die of 278.046 x 223.290 um (62,084.9 um2, 38.1% under the base's).
+It carries the base's function; ECO 1 and ECO 2 are not applied to it. `make compact` builds it in
+`build/einbeck_lzp_compact/` with `OUTLINE=compact`, and `make compact-signoff` signs it off with
+`signoff/einbeck_lzp_compact.toml` and runs the own checks. The specification derives the outline
+(Compact outline): the channels are cut to 7.1 um from their measured track use, the six windows
+stand in one row of facing pairs, and the south band is as low as the builder's work memories
+allow, which is the limit of this arrangement. The grid is stronger than the base's
 (`doc/floorplan.rst`, Compact derivative; `runs/compact_first.rst`).
 
 ![Placed compact derivative](doc/images/compact_placement.png)
 
-Release 1.1 is commit 208e3cb. One `make compact-signoff SIGNOFF_ARGS=--record` on a clean
-checkout of it built the derivative to GDS and gave SIGNOFF PASS with 27 checks, and every own
-check passed, in 34 min (`runs/release_1_1.rst`). Release 1.0's levels still build as released:
-at 208e3cb the base's, ECO 1's and ECO 2's final DEF files equal those of the release 1.0 run byte
-for byte, and their GDS files compare identical.
-
-Open on the derivative: the hold slack is thin (+4.1 ps at the fast corner), the layout fills 75%
-of its core with the builder spilling into the aisle, the DRC ran on 129 of its 644 windows, and
-power, drop and the clock slews rest on typical-only memory views (`doc/integration.rst`, Open
-items). Figures are from the release 1.1 run unless the last column says otherwise.
-
-| Target | Required | Compact derivative | From |
-|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run` |
-| Die area | 80,300 um2 at most | 62,084.9 um2 (278.046 x 223.290 um) | sign-off `goals` |
-| Core width over height | 1.2375 to 1.2625 | 1.2501 | sign-off `goals` |
-| Block period (`bench_block_cycles`) | 2,300 cycles at most | 2,290 | sign-off `goals` |
-| Setup slack, slow corner, routed and extracted | 0 or better | +134.6 ps | sign-off `slack` |
-| Hold slack, fast corner | 0 or better | +4.1 ps | sign-off `slack` |
-| Shift-mode setup slack, slow corner | 0 or better | +187.5 ps | sign-off `slack` |
-| Clock insertion from the pin, slow corner | 350 ps at most | 248.3 to 315.9 ps (34.1 ps of margin, base 6.9) | clock check |
-| Clock skew, slow corner | 80 ps at most | 67.7 ps | clock check |
-| Slew at every clock-tree pin, slow corner (estimate) | 100 ps at most | 86.9 ps (`clk`), 23.4 ps (`pclk`) | clock check |
-| Clock-pin slew, typical corner | 60 ps at most | 27.0 ps | sign-off `clocks` |
-| Static IR drop, VDD and VSS (estimate) | 3% a rail | 1.75%, 1.90% | sign-off `ir` |
-| Power on the workload (estimate) | | 156.9 mW | sign-off `power` |
-| Router violations, DRC, LVS | none | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Equivalence of the final netlist to the RTL | proved | `rtl` pass, EQUIVALENT | sign-off `rtl`; `final-eqcheck` with `OUTLINE=compact` |
-| Line and branch coverage | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 100%, 95% | sign-off `mutants` |
-| Scan shift, four-state reset, layout check | pass | pass, 8,711 flops; pass; pass | own checks |
-| Utilization at the floorplan | | 74.91% (base 45.99%) | layout check |
-
-## Spare cells, metal-only ECOs and release 1.2
+## Spare cells and metal-only ECOs
 
 `einbeck_lzp_compact_spares` is the compact derivative with 97 islands of spare cells, the base
 layers of the stepping that carries the compact block. Each island holds one fixed mix of 26
@@ -141,41 +157,6 @@ start's logic first, and routes the touched nets again (`doc/floorplan.rst`, Met
 The picture marks each island by how many of its spares the two changes use (248 of 2,328
 gates and flops).
 
-Release 1.2 is commit deeb37a. One `make compact-eco-signoff SIGNOFF_ARGS=--record` on a clean
-checkout of it built the three levels to GDS, gave SIGNOFF PASS at each with every own check
-passing, and proved each final netlist equivalent to its RTL, in 1 h 58 min, with at most 13.8 GB in one process
-(`runs/release_1_2.rst`). Releases 1.0 and 1.1 still build as released: on clean checkouts of
-e0f5b28 and of 3165679 the base's, ECO 1's, ECO 2's and the compact derivative's final DEF files
-equal their release runs' byte for byte and their GDS files compare equal
-(`runs/compact_spares_first.rst`).
-
-Open: after ECO 2 the DP engine keeps 8 of its 54 majority gates and the input stage 2 of its 18
-NOR and AND gates, so a third change of ECO 1's size in the DP engine, or of ECO 2's in the input
-stage, would bind spares of the units beside them; two `pclk` spare flops are left; no third
-change was bound as a trial. DRC is sampled as before, the kit has no antenna rules, and power,
-drop and clock slews rest on typical-only memory views.
-
-| Target | Required | Spares | ECO 1 | ECO 2 | From |
-|---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | `signoff run` |
-| Die area, core ratio | 80,300 um2, 1.25:1 within 1% | 62,084.9 um2, 1.2501 | same | same | sign-off `goals` |
-| Cells added, removed, moved | 0 | | 0, 0, 0 | 0, 0, 0 | sign-off `frozen` |
-| Kept: base layers, ports, pins, pin order, outline, clock tree | unchanged | | pass | pass | sign-off `frozen` |
-| Masks changed | M8, M9 kept | | V1 to V6, M1 to M7 | V1 to V6, M1 to M7 | `masks.txt` |
-| Setup slack, slow corner | 0 or better | +179.2 ps | +179.2 ps | +179.2 ps | sign-off `slack` |
-| Hold slack, fast corner | +6 ps or better | +14.0 ps | +13.9 ps | +13.9 ps | sign-off `slack` |
-| Shift-mode setup slack, slow corner | 0 or better | +225.7 ps | +225.7 ps | +194.3 ps | sign-off `slack` |
-| Clock insertion, slow corner | 350 ps at most | 248.6 to 309.6 ps | 248.6 to 309.7 ps | 248.6 to 309.7 ps | clock check |
-| Clock skew, slow corner | 80 ps at most | 61.0 ps | 61.1 ps | 61.1 ps | clock check |
-| Slew at every clock-tree pin, slow corner (estimate) | 100 ps at most | 85.8 ps, 23.6 ps | 85.8 ps, 23.6 ps | 85.8 ps, 23.7 ps | clock check |
-| Static IR drop, VDD and VSS (estimate) | 3% a rail | 1.92%, 1.91% | 1.94%, 1.91% | 1.94%, 1.91% | sign-off `ir` |
-| Hand-off drop at activity 0.2 (estimate) | | 2.46%, 2.65% | 2.48%, 2.65% | 2.48%, 2.65% | `make handoff` |
-| Power on the workload (estimate) | | 156.8 mW | 156.9 mW | 156.9 mW | sign-off `power` |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| Equivalence to the RTL | proved | `rtl` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | `rtl`, `equiv` pass, EQUIVALENT | sign-off; `final-eqcheck`, `compact-eco1-eqcheck`, `compact-eco2-eqcheck` |
-| Coverage; mutants, all and control | 90%; 85%, 70% | 100%; 100%, 95% | 100%; 100%, 100% | 100%; 100%, 95% | sign-off |
-| Scan shift, four-state reset, layout check | pass | pass (8,808 flops), pass, pass | pass, pass | pass, pass | own checks |
-
 ## ECO revisions
 
 Each ECO is a patch to a copy of the sources (`eco/eco1.patch`, `eco/eco2.patch`, RTL and bench)
@@ -189,19 +170,20 @@ moves a cell of its start. `runs/eco_six.rst` records how they were built.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8ce33a9 ("Enable the RTL assertions only after a reset from the pin,
-and make the reference free of x"), and the outline derived from it at commit e271bf2. The first
-freeze, at four candidates (commit e5c83f6), was reopened for the change to six candidates from
-the design review (finding 15). Any later RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+The RTL is frozen at commit 27e111d, which with 092ebbb mends the faults of design review
+findings 67 to 70. The outline was derived at commit e271bf2 from the RTL frozen at 8ce33a9, and
+the layout keeps it for every later netlist. The first freeze, at four candidates (commit
+e5c83f6), was reopened for the change to six candidates from the design review (finding 15), and
+the freeze at 8ce33a9 for the mends. Any later RTL change needs a reason from a report, a review or
+a failing test, written in its commit message.
 
 | Item | Value |
 |---|---|
 | `NUM_CAND` | 6 |
-| Standard cells after synthesis | 50,512 (8,715 flops) |
-| Standard-cell area after synthesis | 6,741.7 um2, 7,377.0 um2 with each flop counted as its scan twin |
+| Standard cells after synthesis | 50,737 (8,714 flops) |
+| Standard-cell area after synthesis | 6,764.9 um2, 7,400.2 um2 with each flop counted as its scan twin |
 | Macros | 20, 37,521.4 um2 |
-| Core | 349.326 x 279.450 um (97,619.2 um2), 45.99% utilization, 1.25:1 |
+| Core | 349.326 x 279.450 um (97,619.2 um2), 46.02% utilization, 1.25:1 |
 | Die | 353.646 x 283.770 um (100,354.1 um2) |
 
 The outline is derived in `doc/specification.rst` (Outline) and kept by the floorplan for every
@@ -228,12 +210,13 @@ later netlist. The sign-off configurations hold the die area as a goal on `die_a
 ## Building and testing
 
 `make test` is the test command, which `.ci/run` calls after installing what it needs. It runs
-the macro model test, the reference model's self-test, `signoff run signoff/einbeck_lzp.toml
+the macro model test, the reference model's self-test, every unit bench and every test of the
+scheduler's bench (`make unit`), `signoff run signoff/einbeck_lzp.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks,
 the equivalence check of that netlist against the RTL, the early sign-off on the placed design,
 and the layout check, then the compact derivative's flow through global placement with its
 checks, early sign-off and layout check, and the same flow and layout check for the compact
-derivative with spares. It took 13 min 47 s on a clean checkout of 3165679, with a layout build
+derivative with spares. It took 11 min 31 s on a clean checkout of 4ce17e8, with a sign-off
 running beside it.
 
 `make compact` builds the compact derivative to GDS in `build/einbeck_lzp_compact/`, and `make
@@ -246,8 +229,8 @@ compact-eco2-eqcheck`); `make spare-picture` draws the islands after ECO 2. `mak
 revisions in turn. For each it builds the layout
 to GDS, runs the whole sign-off and then the project's own checks: the clock check, the scan
 shift simulation through all 17 chains, the four-state reset simulation of the final netlist,
-and for the base the layout check. It took 4 h 28 min for all three on a clean checkout, and its
-largest process held 25.2 GB, so run one at a time. `make final-eqcheck`, `make eco1-eqcheck` and
+and for the base the layout check. On a clean checkout of 4ce17e8 the base took 45 minutes,
+ECO 1 47 minutes and ECO 2 49 minutes; run one sign-off at a time. `make final-eqcheck`, `make eco1-eqcheck` and
 `make eco2-eqcheck` prove each revision's final netlist equal to its RTL. `make handoff` writes
 the hand-off views of all three revisions, of the compact derivative and of its stepping with
 spares and both metal-only revisions to
