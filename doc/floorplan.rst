@@ -217,7 +217,7 @@ may drop 3%, that is 21 mV. The requirements give the macros 6 mW for each ``fak
 and 2 mW for each smaller macro, 80 mW for the 20. The sign-off adds these to each macro's own
 Liberty power at the workload's activity, 63.1 mW for the 20, nearly all of it the energy of
 their clock pins, which run every cycle. The macros therefore draw 143.1 mW (204 mA) of the
-workload's 156.9 mW, and the standard cells the rest. ``doc/instance_power.rst`` gives each
+workload's 156.7 mW, and the standard cells the rest. ``doc/instance_power.rst`` gives each
 instance's share.
 
 The sign-off analysis takes 0.4 ohm/sq for M8 and M9, and it joins a stretch of M9 strap only to
@@ -225,7 +225,7 @@ the M8 crossing above it. A feed point between two crossings therefore reaches t
 up to 25 um of strap, which added about 23 mV to the whole VSS net of the first routed grid. The
 feed points now stand on crossings, and M8 and M9 are twice as dense as first built. The worst
 drop is at the window memories in the south band, which the DP engine's logic surrounds. The
-figures of record are those of the last whole sign-off (runs/signoff_six.rst). They rest on the
+figures of record are those of the last whole sign-off (runs/release_1_3.rst). They rest on the
 specification's memory power, so they are estimates.
 
 Compact derivative
